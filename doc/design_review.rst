@@ -1,0 +1,55 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it, from three sides: ordinary operation, limits
+and mode changes, and budgets. Each finding below was worked as a concrete
+case. The plan now carries every fix, and each finding has a bench run or a
+flow run that covers it. Bench runs are named by their plusargs
+(``+test=NAME``).
+
+======== ======== ========================================== ============================================ ===================================
+Finding  Severity Failing case                               Fix                                          Covered by
+======== ======== ========================================== ============================================ ===================================
+OP-1     high     crossings 26 cycles apart: tile k loads    accumulator starts at 4 x subtracted energy  bench ``spacing`` (crossings 24, 26
+                  its next candidate before the last one's   + 2, and mark, tau, position and overflow    and 27 cycles apart with distinct
+                  round stage, so results carried the next   force move into a window context register    values), ``workload``
+                  candidate's energy and position            at the first accumulate
+OP-2     medium   leaf select paired tree t's path with      the register at the SRAMs delays the leaf    bench ``spacing`` and ``vectors``
+                  tree t + 1's leaves                        bits by one cycle                            (leaves differ per tree, checked
+                                                                                                          against both reference models)
+OP-3     medium   "floor((v8 + v9) / 2)" read 0-based gave   the plan writes s[7] and s[8] of the         model test of the ring 0 to 15
+                  the 9th and 10th values (density 8,        ascending sort indexed from 0                case, bench ``spacing`` and
+                  energy 128 against 7 and 137)                                                           ``vectors``
+OP-4     medium   a tile's root gate closed with its result  a valid flop's gate is enabled while the     bench ``single`` (one candidate,
+                  valid still set, repeating the result      valid is set, and half hubs and the output   idle, a new crossing), half hub
+                  and colliding on the hub bus               register take the tile due by the schedule   assertion of one valid per cycle
+OP-5     medium   back-to-back ensemble load got ERROR on    two staging buffers that alternate, ERROR    bench ``load_switch`` (whole
+                  the first lane after lane 7                only when both are full                      ensemble back to back while idle)
+LM-1     high     gated flops never saw the synchronous      clock gate wrapper open during its domain's  four-state simulation after reset,
+                  reset, and a core reset alone left tile    reset, and the core reset reaches hubs and   bench ``core_reset``
+                  state stale                                tiles through the candidate's registers
+LM-2     high     a fabric reset cleared the staging         staging data and addresses have no reset,    bench ``fabric_reset`` (reset at
+                  register while the core still saw the      held while the request or the synchronized   each phase of a commit, then a
+                  request, writing a torn word               acknowledge is high, and a new request       full reload checked through
+                                                             waits until both are low                     results)
+LM-3     medium   the AHB access in the first cycle after    both resets are released synchronously to    bench ``core_reset`` and
+                  reset was dropped with an OKAY response    their own clock and used directly            ``fabric_reset`` (access in the
+                                                                                                          first cycle after each reset)
+LM-4     high     a core reset alone changed the active      CTRL.ACTIVE is a fabric-domain level that    bench ``core_reset`` (ensemble 1
+                  ensemble to a half-loaded one              the core follows at idle and loads during    active, ensemble 0 half loaded)
+                                                             its own reset
+LM-5     medium   a swap after lane 7 of tree 23 applied     a commit's target is fixed at its lane-7     bench ``load_switch`` (lane 7, an
+                  first and the commit landed in the wrong   write, an ACTIVE change while a commit is    ACTIVE change and a candidate close
+                  ensemble                                   pending gets ERROR, and the core applies a   together in each order)
+                                                             pending change no later than any commit
+BU-1     high     buses crossed a tile on M7 and did not     trunks and half hubs in the channels         top global route without overflow
+                  fit at depth 5                             between rows 0 and 1 and rows 2 and 3,       at the chosen depth, top floorplan
+                                                             rows 1 and 3 mirrored                        check (pin sides, orientation)
+BU-2     medium   the middle channel needed 59% fill for     no spine stage, hubs in the row channels,    channel fill from the placed top
+                  a spine stage, three hubs and the output   channel fill at most 58%                     (top floorplan check)
+                  register
+BU-3     medium   the notch's inner edge fell on column 2's  the notch's edges lie inside the column 2/3  top floorplan check (outline,
+                  east edge, and row 1 tiles under the       and row 1/2 channels, tiles oriented by row  notch, channels, pin sides,
+                  notch faced the die edge                                                                orientation)
+======== ======== ========================================== ============================================ ===================================

@@ -1,0 +1,255 @@
+Ruapehu-JEC plan
+================
+
+Ruapehu-JEC is the pileup-subtracting jet energy calibrator of the trigger
+processor. It takes up to sixteen jet candidates per 40 MHz bunch crossing
+from the jet finder, subtracts pileup from each, adds the leaf sum of a 24-tree
+regression ensemble and returns the calibrated energy to the candidate sorter
+that sits in the block's notch. It runs at 1.0625 GHz (0.941 ns at SS, 0.63 V,
+100 C) on ASAP7 and is hardened as sixteen copies of one tile partition,
+jec_tile, under the top jec_top. The ports and registers are given in the
+Ruapehu-JEC interface note. This plan is the specification of the function,
+the pipeline, the memories, the clocks and the floorplan.
+
+Function
+--------
+
+A region with its overflow flag set counts as 1023 in every sum, in the median
+and in every feature. Regions are numbered as in the interface note: row 0 is
+the north row, column 0 the west column, the core is rows and columns 1 to 3,
+the centre is (2, 2) and the ring is the sixteen regions with r or c equal to 0
+or 4.
+
+* The pileup density is the median of the sixteen ring regions. With s the
+  ring sorted in ascending order and indexed from 0, the density is
+  floor((s[7] + s[8]) / 2).
+* The core sum is the sum of the nine core regions. The subtracted energy is
+  max(0, core sum - 9 x density), 14 bits.
+* Sixteen features are formed, each 12-bit unsigned and saturated at 4095:
+
+  ======= ===================================================================
+  Feature Value
+  ======= ===================================================================
+  f0      subtracted energy
+  f1      core sum
+  f2      density
+  f3      centre region
+  f4      largest of the eight core regions around the centre
+  f5      ring sum
+  f6      window sum, all 25 regions
+  f7      2x2 sum of rows 1 and 2, columns 1 and 2 (NW)
+  f8      2x2 sum of rows 1 and 2, columns 2 and 3 (NE)
+  f9      2x2 sum of rows 2 and 3, columns 1 and 2 (SW)
+  f10     2x2 sum of rows 2 and 3, columns 2 and 3 (SE)
+  f11     ring north and south rows, rows 0 and 4 (ten regions)
+  f12     ring west and east columns, columns 0 and 4 in rows 1 to 3 (six
+          regions), so that f11 + f12 is the ring sum
+  f13     number of core regions above the density
+  f14     number of veto bits set
+  f15     position
+  ======= ===================================================================
+
+* A tree of depth D has 2^D - 1 nodes of {feature[3:0], threshold[11:0]} and
+  2^D signed 16-bit leaves in quarter GeV (layout in the interface note). Node n
+  goes left when its feature is at or below its threshold, and its children are
+  2n + 1 (left) and 2n + 2 (right). Leaf j is the one reached by the path whose
+  decisions, from the root down and with right as 1, spell j in binary. All
+  node comparisons of a tree are made in parallel and the leaf is chosen from
+  the decision bits.
+* The 24 leaves are summed in quarter GeV. The energy is
+  floor((4 x subtracted energy + leaf sum + 2) / 4), clamped to 0 to 16383.
+  Any core region with its overflow flag set forces 16383.
+* Tau is set when none of the nine veto bits is set. Position and the mark pass
+  through unchanged.
+
+The model in model/ is the executable form of these rules, and test vectors
+are generated from it.
+
+Pipeline
+--------
+
+Cycles count from the edge that samples cand_* (cycle 0) to the edge that
+launches res_* (cycle 35). Every tile has the same stages, so the latency is
+35 cycles for every slot against the limit of 44.
+
+====== =================================== =====================================
+Cycle  Stage                               Place
+====== =================================== =====================================
+0      input register, slot, tile select   west band
+1      half hub candidate register          row channel
+2      tile candidate register              tile
+3      ring to 1023, compare layer 1 to 3   tile
+4      median network layers 4 to 7, sums   tile
+5      median, core and ring sums           tile
+6      feature register, context            tile
+7-30   compare (A), tree t                  tile
+8-31   leaf select (B), tree t              tile
+9-32   accumulate (C), tree t               tile
+33     round, saturate, tile result         tile
+34     half hub result register             row channel
+35     output register                      notch edge
+====== =================================== =====================================
+
+The split of the median network and sums over cycles 3 to 5 is the tile's own
+choice, as long as the feature register loads at cycle 6.
+
+A tile receives its next candidate 24 cycles after its last at the earliest,
+while the last is still in its tree window. The front of the tile (candidate
+register to feature register) is therefore free again once the features are
+loaded. What the round stage needs travels with the window: at the first
+accumulate (cycle 9) the accumulator loads 4 x subtracted energy + 2 + the first
+leaf, and mark, tau, position and the overflow force move into a window
+context register. The next candidate's first accumulate (cycle 33) meets the
+round stage of the last one in the same cycle, which reads the accumulator and
+context before they are loaded again.
+
+Tile ports
+----------
+
+=============== ===== ========= ==============================================
+Port            Dir   Bits      Description
+=============== ===== ========= ==============================================
+clk             in    1         core clock
+rst_n           in    1         synchronous reset, from the half hub register
+scan_en         in    1         scan shift enable
+scan_in         in    1         chain input
+scan_out        out   1         chain output, low until stitched
+cand_valid      in    1         candidate for this tile, cycle 1 register
+cand_mark       in    1         first candidate of its crossing
+cand_energy     in    250       as the top's port
+cand_overflow   in    25        as the top's port
+cand_veto       in    9         as the top's port
+cand_position   in    9         as the top's port
+tree_stream     in    496       nodes of tree t + 1 with leaves of tree t
+res_valid       out   1         result, cycle 33 register
+res_data        out   25        {mark, tau, position, energy}
+=============== ===== ========= ==============================================
+
+tree_stream is 16 x (2^(D+1) - 1) bits at depth D. Every input comes straight
+from a half hub register in the row channel, and every output is a register
+of the tile, so the top's stage plan gives each port most of a cycle of wire
+(see Timing budgets). rst_n reaches the tile through two registers, as a
+candidate does, so a candidate that arrives in the first cycle after the reset
+is released is accepted. Inside the tile the reset reaches stage k one cycle
+after stage k - 1, again following the candidate.
+
+The tile loads its tree register at its cycles 6 to 30 (25 loads, the last for
+the leaves of tree 24) and expects the stream to carry 24 consecutive trees of
+one ensemble from its cycle 6 on. It needs no tree index, because the sum is
+formed before rounding and the order of trees does not matter.
+
+Top units
+---------
+
+================= ===============================================================
+Unit              Function
+================= ===============================================================
+jec_input_stage   input register, mark guard, slot count, drop rules, tile
+                  select, mark bit, error events (cycle 0)
+jec_rotation      tree rotation, SRAM read and write, ensemble in use, idle
+jec_tree_ram      wrapper of the SRAM macros of one tree word
+jec_stream_reg    SRAM output register and leaf delay register
+jec_half_hub      candidate, stream and reset registers of a group in one row
+                  channel, and its result register (cycles 1 and 34)
+jec_result_sched  delay line of accepted slots that names the tile due at each
+                  result stage
+jec_output_stage  output register (cycle 35)
+jec_ahb_slave     AHB-Lite slave, registers, staging buffers, commit request
+jec_core_status   core-to-fabric status and error flags
+jec_sync_bit      two-flop synchronizer wrapper
+jec_clock_gate    integrated clock gate wrapper
+================= ===============================================================
+
+Tree stream and rotation
+------------------------
+
+The two ensembles sit side by side in fakeram7_64x256 macros behind
+jec_tree_ram. Macro m holds tree bits [256m +: 256] of every tree at address
+{ensemble, tree[4:0]}, so one read of all macros gives one tree. Depths 3, 4 and
+5 need one, two and four macros, and depth 4 is planned.
+
+The rotation reads one tree per cycle, tree index 0 to 23 in turn, from the
+ensemble in use. A read of an SRAM at edge r is registered at r + 1 in the
+SRAM output register, and the leaf bits pass one more register, so after edge
+e the stream carries the nodes of read e - 1 with the leaves of read e - 2. The
+half hub registers the stream at e + 1 and the tile at e + 2. A tile whose
+candidate was sampled at edge c therefore compares the nodes of reads c + 3 to
+c + 26, and selects from the leaves of the same reads one cycle later.
+
+* The rotation starts on the first accepted candidate. Its first read is at
+  c + 2, a cycle ahead of the first that a tile uses.
+* It runs while any accepted candidate still needs a read, that is up to edge
+  c + 26 of the last accepted candidate, and then stops, so at idle the SRAMs
+  are not read and the stream is still.
+* While it runs the tree index advances by one every cycle, so every tile sees
+  24 distinct consecutive trees.
+
+Each half hub loads its stream register only while a tile of its group needs
+the stream, and the trunk beyond a group's tap is held at 0 by isolation gates
+while no group further along is active. At quarter load only group 0's half
+hubs and the trunk to them toggle.
+
+Results
+-------
+
+jec_result_sched is a delay line of {valid, tile index} written by the input
+stage. Its tap at cycle 33 tells each half hub which of its tiles holds a
+result, and its tap at cycle 34 tells the output stage which half hub to take.
+A half hub therefore takes a result only from the tile that is due by the
+schedule, and a result valid that was left set cannot meet another tile's
+result on the bus. The valid flop of every stage is clocked while it is set,
+so it always clears.
+
+Ensemble load and control
+-------------------------
+
+The AHB-Lite slave on hclk holds CTRL, STATUS, ERROR and two 256-bit staging
+buffers. A commit crosses to the core over one request and acknowledge
+channel. The request carries the buffer index, the macro index and the address,
+and those and the buffer's data are held stable from the request's rise until
+the synchronized acknowledge has fallen. A new request is raised only when the
+request and the synchronized acknowledge are both low, so a stale
+acknowledge can never complete the next commit. The round trip is about five
+hclk cycles, against eight for the eight lane writes of the next word, so a
+host that writes back to back is not refused while the core is idle.
+
+The core serves a request in an idle cycle: it writes the word, raises the
+acknowledge, and lowers it once the request has fallen. In each idle cycle it
+also takes the synchronized CTRL.ACTIVE as its ensemble in use, ahead of any
+write in that cycle. During its own reset it loads the synchronized ACTIVE, so
+a core reset alone keeps the ensemble in use.
+
+Core events (extra candidate, early mark, candidate before any mark) set a flag
+in the core that is held until the fabric side has acknowledged it through a
+synchronizer, so no event is lost to a short pulse.
+
+Clocks and resets
+-----------------
+
+clk drives the tiles, the SRAMs and every core unit. hclk drives only the AHB
+slave, the staging buffers and their synchronizers. The two are asynchronous.
+Crossings use jec_sync_bit (two flops, no reset) and the commit channel, whose
+data is qualified by the synchronized request.
+
+Both resets are synchronous in every flop that has one, and each is released
+on its own clock's edge. Control flops (valids, counters, state, registers
+seen over the bus) are reset. Datapath registers that are qualified by a valid
+have no reset, and res_data is forced to 0 when res_valid is low. The core
+reset reaches the half hubs through one register and the tiles through two,
+the same as a candidate.
+
+Clock gating and scan
+---------------------
+
+Every clock gate is an ICGx*_ASAP7_75t_* cell behind jec_clock_gate, which
+is enabled while its domain's reset is asserted, so that every gated flop sees
+the reset, and has scan_en on its test enable. Each tile gates its clock root
+with its activity, and each stage with its valid. The half hubs gate their
+registers with their group's activity, and the input register gates its
+candidate data with cand_valid. The target is at least 90% of flops behind a
+clock gate.
+
+Scan is inserted after the floorplan and stitched by placement. There is one
+chain for each tile, seven for the core flops of the top and one for its fabric
+flops, and no chain mixes clocks. Scan ports are declared in the RTL, with the
+outputs tied low until stitching.

@@ -1,0 +1,17 @@
+// Simulation model of the kit's clock gate cell, for our own simulator runs.
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
