@@ -193,9 +193,11 @@ Ensemble switch
 
 The core keeps the ensemble in use (STATUS.IN_USE). In each idle cycle it takes
 the synchronized CTRL.ACTIVE, and a commit in the same cycle lands after that
-change. The core is idle when no candidate is in flight and the tree rotation
-is stopped. BUSY rises at the edge that accepts a candidate and falls at most
-31 cycles after the last accepted candidate, once its last tree has been read.
+change. The core is idle when no accepted candidate still needs a tree read,
+which is also when the tree rotation is stopped. A candidate's result may still
+be in the pipeline then. BUSY rises at the edge that accepts a candidate and
+falls at most 31 cycles after the last accepted candidate, once its last tree
+has been read.
 
 * All 24 trees of a candidate, and all candidates of one busy period, come from
   one ensemble: the one in use at the edge that accepts the candidate.
