@@ -11,6 +11,28 @@ jec_tile, under the top jec_top. The ports and registers are given in the
 Ruapehu-JEC interface note. This plan is the specification of the function,
 the pipeline, the memories, the clocks and the floorplan.
 
+Tree depth
+----------
+
+The tree depth sets the tile's size, and the specification accepts 3 to 5 after
+trial synthesis with the throughput unchanged. We synthesized the tile at SS
+for each depth and took the depth nearest the planned 20,000 cells.
+
+===== ============= ===== ============ ==============
+Depth Tree bits     SRAMs Tile cells   Tile flops
+===== ============= ===== ============ ==============
+3     240           1     6,940        1,074
+4     496           2     8,168        1,338
+5     1008          4     12,525       1,866
+===== ============= ===== ============ ==============
+
+Depth 5 is 7,500 cells (37%) short of the plan's 20,000, and no depth comes
+near it. The function needs no more: every node shares the one feature
+register, the median network is pruned to the two middle values, and datapath
+registers that a valid qualifies carry no reset. Nothing is added to reach the
+estimate. The floorplan is sized from the synthesized area instead, and the
+counts are kept in the run table.
+
 Function
 --------
 
@@ -120,7 +142,7 @@ cand_energy     in    250       as the top's port
 cand_overflow   in    25        as the top's port
 cand_veto       in    9         as the top's port
 cand_position   in    9         as the top's port
-tree_stream     in    496       nodes of tree t + 1 with leaves of tree t
+tree_stream     in    1008      nodes of tree t + 1 with leaves of tree t
 res_valid       out   1         result, cycle 33 register
 res_data        out   25        {mark, tau, position, energy}
 =============== ===== ========= ==============================================
@@ -166,7 +188,8 @@ Tree stream and rotation
 The two ensembles sit side by side in fakeram7_64x256 macros behind
 jec_tree_ram. Macro m holds tree bits [256m +: 256] of every tree at address
 {ensemble, tree[4:0]}, so one read of all macros gives one tree. Depths 3, 4 and
-5 need one, two and four macros, and depth 4 is planned.
+5 need one, two and four macros. Depth 5 is set (see Tree depth), so the block
+holds four macros and the stream is 1008 bits wide.
 
 The rotation reads one tree per cycle, tree index 0 to 23 in turn, from the
 ensemble in use. A read of an SRAM at edge r is registered at r + 1 in the
@@ -253,3 +276,30 @@ Scan is inserted after the floorplan and stitched by placement. There is one
 chain for each tile, seven for the core flops of the top and one for its fabric
 flops, and no chain mixes clocks. Scan ports are declared in the RTL, with the
 outputs tied low until stitching.
+
+Timing budgets
+--------------
+
+The core clock is 941 ps at SS with 28 ps of setup and 8 ps of hold
+uncertainty and 5% derates on cells and nets. Every stage of the pipeline above
+starts and ends at a register, so a budget is only needed where a stage
+crosses a boundary.
+
+* Top ports. The specification gives 376 ps of input delay on cand_* and
+  rst_n, 329 ps of output delay on res_*, and 1.375 ns both ways on the AHB-Lite
+  ports and hresetn. That leaves about 540 ps from a candidate pin to the input
+  register and 580 ps from the output register to a result pin, enough for the
+  buffers and the wire from the die edge.
+* Tile ports. Every tile input comes from a half hub register in the row
+  channel beside the tile, and every tile output goes to one. We give the
+  outside of the tile 450 ps each way (clock-to-output of the hub register,
+  up to about 150 um of repeated wire along the channel and over the tile's
+  edge, and the skew between the top's and the tile's clock trees). The tile
+  keeps 941 - 450 - 28 = 463 ps from a pin to its first register, or from its
+  last register to a pin, which covers the wire across a tile of about 70 um.
+* Trunks and the result path. A stage of the stream, candidate or result path
+  covers at most about 400 um with repeaters at SS, which a full cycle carries.
+
+The core reset is timed as a candidate input and fans out to the input stage
+within its first cycle. It then follows the candidate's registers, so no
+reset path spans more than one stage.
