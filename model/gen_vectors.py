@@ -159,12 +159,14 @@ def build_tree(rng, feature_rows, root_feature):
         nodes.append((feature, threshold))
         reach[2 * node + 1] = [i for i in members if feature_rows[i][feature] <= threshold]
         reach[2 * node + 2] = [i for i in members if feature_rows[i][feature] > threshold]
+    # Draw most leaves from -1000 to 2000, because corrections mostly raise the
+    # energy and a symmetric spread can leave half the small jets below 0.
     leaves = []
     for _ in range(jm.LEAF_COUNT):
         if rng.randrange(20) == 0:
             leaves.append(rng.randrange(-8000, 8001))
         else:
-            leaves.append(rng.randrange(-1500, 1501))
+            leaves.append(rng.randrange(-1000, 2001))
     return jm.Tree(nodes, leaves)
 
 
@@ -286,7 +288,7 @@ def write_vectors(folder):
     if failed:
         raise RuntimeError("vectors miss: " + ", ".join(failed))
 
-    hex_file(folder / "ensemble.hex", 128, [tree.pack() for trees in ensembles for tree in trees])
+    hex_file(folder / "ensemble.hex", 64 * jm.RAM_COUNT, [tree.pack() for trees in ensembles for tree in trees])
     hex_file(folder / "candidates.hex", 74, [c.pack() for c in candidates])
     for number, trees in enumerate(ensembles):
         hex_file(folder / f"expected_e{number}.hex", 8, [jm.calibrate(c, trees).pack() for c in candidates])

@@ -23,6 +23,21 @@ def flat_tree(leaves=None, thresholds=None, feature=0):
     return jm.Tree([(feature, t) for t in thresholds], list(leaves))
 
 
+# SIZES
+
+DEPTH_SIZES = {  # nodes, leaves, tree bits, SRAMs, lanes, ID
+    3: (7, 8, 240, 1, 8, 0x4A450103),
+    4: (15, 16, 496, 2, 16, 0x4A450104),
+    5: (31, 32, 1008, 4, 32, 0x4A450105),
+}
+
+
+def test_sizes_follow_depth():
+    sizes = (jm.NODE_COUNT, jm.LEAF_COUNT, jm.TREE_BITS, jm.RAM_COUNT, jm.LANE_COUNT, jm.ID_VALUE)
+    assert sizes == DEPTH_SIZES[jm.TREE_DEPTH]
+    assert jm.LANE_COUNT <= jm.TREE_STRIDE // 4
+
+
 # MEDIAN AND SUBTRACTION
 
 def test_density_takes_eighth_and_ninth():
@@ -124,36 +139,50 @@ def test_tau_is_set_without_veto():
 
 # TREES
 
-def test_tree_goes_left_on_tie():
-    thresholds = [0] * jm.NODE_COUNT
-    thresholds[0], thresholds[1], thresholds[4], thresholds[9] = 100, 50, 100, 99
-    thresholds[2], thresholds[5], thresholds[12] = 200, 0, 4095
-    tree = flat_tree(list(range(jm.LEAF_COUNT)), thresholds)
-    assert jm.leaf_index(tree, [100] + [0] * 15) == 0b0101
-    assert jm.leaf_index(tree, [101] + [0] * 15) == 0b1010
-    assert jm.leaf_index(tree, [4095] + [0] * 15) == 0b1111
-    assert jm.leaf_index(tree, [0] * 16) == 0b0000
+def steering_tree(path, value):
+    # Nodes are numbered level by level. Along the path a left turn is a tie
+    # with value, and every node off the path turns the other way.
+    thresholds = []
+    for level in range(jm.TREE_DEPTH):
+        turn = path >> (jm.TREE_DEPTH - 1 - level) & 1
+        on_path = (1 << level) - 1 + (path >> (jm.TREE_DEPTH - level))
+        for node in range((1 << level) - 1, (2 << level) - 1):
+            right = turn if node == on_path else 1 - turn
+            thresholds.append(value - right)
+    return flat_tree(list(range(jm.LEAF_COUNT)), thresholds)
+
+
+@pytest.mark.parametrize("value", [1, 100, 4095])
+def test_tree_goes_left_on_tie(value):
+    features = [value] + [0] * 15
+    for path in range(jm.LEAF_COUNT):
+        tree = steering_tree(path, value)
+        assert jm.leaf_index(tree, features) == path
+        assert jm.leaf_sum([tree], features) == path
+    assert jm.leaf_index(flat_tree(), [0] * 16) == 0
 
 
 def test_tree_reads_each_node_feature():
-    nodes = [(n, 10) for n in range(jm.NODE_COUNT)]
+    nodes = [(n % 16, 10) for n in range(jm.NODE_COUNT)]
     tree = jm.Tree(nodes, list(range(jm.LEAF_COUNT)))
     features = [0] * 16
     features[0] = 11
     features[2] = 11
     features[6] = 10
     features[13] = 11
+    features[12] = 11  # node 28, on the path at depth 5 only
     features[14] = 4095
-    assert jm.leaf_index(tree, features) == 0b1101
+    assert jm.leaf_index(tree, features) == 0b11011 >> (5 - jm.TREE_DEPTH)
 
 
 def test_tree_layout():
-    tree = flat_tree([-1] + [0] * 14 + [0x7FFF], [0x123] + [0] * 14, feature=0xA)
+    leaves = [-1] + [0] * (jm.LEAF_COUNT - 2) + [0x7FFF]
+    tree = flat_tree(leaves, [0x123] + [0] * (jm.NODE_COUNT - 1), feature=0xA)
     word = tree.pack()
     assert word & 0xFFFF == 0xA123
     assert word >> 16 & 0xFFFF == 0xA000
-    assert word >> 240 & 0xFFFF == 0xFFFF
-    assert word >> 480 == 0x7FFF
+    assert word >> (16 * jm.NODE_COUNT) & 0xFFFF == 0xFFFF
+    assert word >> (jm.TREE_BITS - 16) == 0x7FFF
     assert word < 1 << jm.TREE_BITS
     assert jm.Tree.unpack(word) == tree
 
@@ -294,11 +323,15 @@ def write_word(bus, tree, word, value):
     return responses
 
 
+# Lanes past the last of the depth exist only below depth 5.
+PAST_LAST_LANE = [0x1000 + 4 * jm.LANE_COUNT] if jm.LANE_COUNT < 32 else []
+
+
 def test_register_map():
     bus = jm.Block().bus
-    assert bus.read(jm.ID_ADDRESS) == (jm.OKAY, 0x4A450104)
-    assert bus.read(0x1000 + 128 * 23 + 60) == (jm.OKAY, 0)
-    for address in (0x010, 0x002, 0x1000 + 128 * 24, 0x1000 + 64, 0xFFFC):
+    assert bus.read(jm.ID_ADDRESS) == (jm.OKAY, DEPTH_SIZES[jm.TREE_DEPTH][-1])
+    assert bus.read(0x1000 + 128 * 23 + 4 * (jm.LANE_COUNT - 1)) == (jm.OKAY, 0)
+    for address in [0x010, 0x002, 0x1000 + 128 * 24, 0x1FFC, 0xFFFC] + PAST_LAST_LANE:
         assert bus.read(address) == (jm.ERROR, 0)
     assert bus.read(jm.CTRL_ADDRESS, size=1) == (jm.ERROR, 0)
     assert bus.error == 0
@@ -308,7 +341,7 @@ def test_register_map():
 
 
 @pytest.mark.parametrize("address, size", [(jm.CTRL_ADDRESS, 0), (jm.TREE_BASE, 1), (0x010, 2), (0x1C00, 2),
-                                           (0x1040, 2), (0x1001, 2)])
+                                           (0x1FFC, 2), (0x1001, 2)] + [(a, 2) for a in PAST_LAST_LANE])
 def test_refused_write_changes_nothing(address, size):
     bus = jm.Block().bus
     assert bus.write(address, 0xFFFFFFFF, size) == jm.ERROR
@@ -320,13 +353,15 @@ def test_refused_write_changes_nothing(address, size):
 
 def test_commit_lands_in_standby_at_idle():
     block = jm.Block()
-    tree = flat_tree(list(range(-8, 8)), list(range(jm.NODE_COUNT)), feature=3)
+    half = jm.LEAF_COUNT // 2
+    tree = flat_tree(list(range(-half, half)), list(range(jm.NODE_COUNT)), feature=3)
     word = tree.pack()
-    assert write_word(block.bus, 5, 1, word) == [jm.OKAY] * 8
+    last = jm.RAM_COUNT - 1
+    assert write_word(block.bus, 5, last, word) == [jm.OKAY] * 8
     assert block.bus.read(jm.STATUS_ADDRESS)[1] == 0b100
     block.step()
-    assert block.ram[1][5][8:] == [word >> (32 * l) & 0xFFFFFFFF for l in range(8, 16)]
-    assert block.ram[1][5][:8] == [None] * 8 and block.ram[0][5] == [None] * 16
+    assert block.ram[1][5][8 * last:] == [word >> (32 * l) & 0xFFFFFFFF for l in range(8 * last, jm.LANE_COUNT)]
+    assert block.ram[1][5][:8 * last] == [None] * (8 * last) and block.ram[0][5] == [None] * jm.LANE_COUNT
     assert block.bus.read(jm.STATUS_ADDRESS)[1] == 0
 
 
@@ -334,8 +369,9 @@ def test_both_buffers_full_and_active_change_refused():
     block = jm.Block()
     block.load_ensemble(0, small_ensembles()[0])
     block.step(plain_grid([0] * 16, [0] * 9), first=True)
+    last = jm.RAM_COUNT - 1
     assert write_word(block.bus, 0, 0, 1) == [jm.OKAY] * 8
-    assert write_word(block.bus, 0, 1, 2 << 256) == [jm.OKAY] * 8
+    assert write_word(block.bus, 0, last, 2 << (256 * last)) == [jm.OKAY] * 8
     assert block.bus.write(jm.TREE_BASE + 128, 3) == jm.ERROR
     assert block.bus.error == 0b1000
     assert block.bus.write(jm.CTRL_ADDRESS, 1) == jm.ERROR
@@ -345,10 +381,10 @@ def test_both_buffers_full_and_active_change_refused():
         block.step()
     assert block.ram[1][0][0] is None
     block.step()
-    assert block.ram[1][0][:9] == [1, 0, 0, 0, 0, 0, 0, 0, None]
+    assert block.ram[1][0] == [1, 0, 0, 0, 0, 0, 0, 0] + [None] * (jm.LANE_COUNT - 8)
     assert block.bus.write(jm.TREE_BASE + 128, 3) == jm.OKAY
     block.step()
-    assert block.ram[1][0][8] == 2
+    assert block.ram[1][0][8 * last] == 2
     assert block.bus.write(jm.CTRL_ADDRESS, 1) == jm.OKAY
 
 
@@ -378,7 +414,7 @@ def test_fabric_reset_drops_pending_commit():
     block.bus.reset()
     for _ in range(30):
         block.step()
-    assert block.ram[1][1] == [None] * 16
+    assert block.ram[1][1] == [None] * jm.LANE_COUNT
     assert block.bus.read(jm.STATUS_ADDRESS)[1] == 0
 
 
@@ -423,7 +459,7 @@ def test_vectors_are_current(tmp_path):
 
 def test_vectors_agree_with_their_own_fields():
     words, widths = read_hex("ensemble.hex")
-    assert len(words) == 48 and widths == {128}
+    assert len(words) == 48 and widths == {64 * jm.RAM_COUNT}
     assert all(word >> jm.TREE_BITS == 0 for word in words)
     ensembles = [[jm.Tree.unpack(w) for w in words[:24]], [jm.Tree.unpack(w) for w in words[24:]]]
     words, widths = read_hex("candidates.hex")
