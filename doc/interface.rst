@@ -115,9 +115,10 @@ ahb_hrdata      out   32    read data, in the data phase
 =============== ===== ===== ====================================================
 
 A transfer is taken when ahb_hsel, ahb_hready and ahb_htrans[1] are high at an
-hclk edge. OKAY responses take no wait state. A refused transfer gets the
+hclk edge. A refused transfer gets the
 two-cycle ERROR response: HRESP high with HREADYOUT low, then HRESP high with
-HREADYOUT high. A write's effect takes place at the end of its data phase, and
+HREADYOUT high. OKAY responses take no wait state, except the CTRL write
+described under Ensemble switch. A write's effect takes place at the end of its data phase, and
 a read in the next data phase sees it. HBURST, HPROT and HMASTLOCK are not
 ports, so every burst is taken as single transfers.
 
@@ -206,6 +207,9 @@ has been read.
   calibrated with the new one.
 * A write to CTRL that changes ACTIVE while STATUS.COMMIT_PENDING is set gets
   ERROR and leaves ACTIVE as it was. Writing the same value is always OKAY.
+  Because the outcome depends on HWDATA, a CTRL write that finds a commit
+  pending takes one wait state (HREADYOUT low) before its OKAY or ERROR. Every
+  other OKAY response takes none.
 * Once STATUS.IN_USE shows the new ensemble, every later candidate uses it.
   Candidates accepted between the CTRL write and that point may use either
   ensemble (the order is free), and each uses one ensemble for all its trees.

@@ -173,6 +173,9 @@ jec_tree_ram      wrapper of the SRAM macros of one tree word
 jec_stream_reg    SRAM output register and leaf delay register
 jec_half_hub      candidate, stream and reset registers of a group in one row
                   channel, and its result register (cycles 1 and 34)
+jec_stream_window stream windows of the four groups and the trunk isolation
+                  enables
+jec_trunk_gate    isolation gates on a stream trunk
 jec_result_sched  delay line of accepted slots that names the tile due at each
                   result stage
 jec_output_stage  output register (cycle 35)
@@ -208,9 +211,11 @@ c + 26, and selects from the leaves of the same reads one cycle later.
   24 distinct consecutive trees.
 
 Each half hub loads its stream register only while a tile of its group needs
-the stream, and the trunk beyond a group's tap is held at 0 by isolation gates
-while no group further along is active. At quarter load only group 0's half
-hubs and the trunk to them toggle.
+the stream. Each trunk has one set of isolation gates just past group 0's tap,
+which hold the rest of the trunk at 0 while groups 1 to 3 are idle, so at
+quarter load only group 0's half hubs and the short trunk to them toggle. More
+isolation points would save power only at loads between quarter and full,
+which are not specified, and would cost 1008 gates each.
 
 Results
 -------
@@ -232,7 +237,7 @@ channel. The request carries the buffer index, the macro index and the address,
 and those and the buffer's data are held stable from the request's rise until
 the synchronized acknowledge has fallen. A new request is raised only when the
 request and the synchronized acknowledge are both low, so a stale
-acknowledge can never complete the next commit. The round trip is about five
+acknowledge can never complete the next commit. The round trip is six to seven
 hclk cycles, against eight for the eight lane writes of the next word, so a
 host that writes back to back is not refused while the core is idle.
 
@@ -257,9 +262,11 @@ data is qualified by the synchronized request.
 Both resets are synchronous in every flop that has one, and each is released
 on its own clock's edge. Control flops (valids, counters, state, registers
 seen over the bus) are reset. Datapath registers that are qualified by a valid
-have no reset, and res_data is forced to 0 when res_valid is low. The core
-reset reaches the half hubs through one register and the tiles through two,
-the same as a candidate.
+have no reset, and res_data is forced to 0 when res_valid is low. The input
+and output stages take rst_n directly. One register (the staged reset) feeds
+the half hubs and every other core unit, which keeps the port's fan-out small,
+and the half hub's own register feeds the tiles, so the tiles see the reset
+two registers after the port, the same as a candidate.
 
 Clock gating and scan
 ---------------------
