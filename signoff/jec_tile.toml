@@ -1,0 +1,42 @@
+include = "signoff/jec_tile.limits.toml"
+design = "designs/jec_tile.json"
+
+[files]
+synth = "build/jec_tile/synth/jec_tile.v"
+def = "build/jec_tile/place/jec_tile.def"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/jec_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jec_tile_shift.sdc"]
+
+# PORT BUDGETS
+# Every tile input comes from a half hub register and every output goes to one
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# MACROS OF THE BENCH
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
