@@ -3,7 +3,7 @@ design = "designs/jec_tile.json"
 
 [files]
 synth = "build/jec_tile/synth/jec_tile.v"
-def = "build/jec_tile/place/jec_tile.def"
+def = "build/jec_tile/place/placed.def"
 
 # MODES
 [[mode]]
