@@ -37,16 +37,16 @@ TILE_SETUP := $(TILE_FLOW)/setup.tcl flow/common/kit.tcl flow/common/settings.tc
 TILE_NETLIST := $(TILE_DIR)/synth/jec_tile.v
 TILE_ENV := LEVEL_DIR=$(TILE_FLOW)
 
-.PHONY: tile tile-synth tile-floorplan tile-global tile-place tile-shift tile-check tile-eqcheck-synth tile-eqcheck
-tile: tile-place tile-shift tile-check tile-eqcheck-synth tile-eqcheck
+.PHONY: tile tile-synth tile-floorplan tile-global tile-place tile-shift tile-check tile-equiv-synth tile-equiv
+tile: tile-place tile-shift tile-check tile-equiv-synth tile-equiv
 tile-synth: $(TILE_NETLIST)
 tile-floorplan: $(TILE_DIR)/floorplan/floorplan.odb
 tile-global: $(TILE_DIR)/global/global.odb
 tile-place: $(TILE_DIR)/place/placed.odb $(TILE_DIR)/image/placed.png
 tile-shift: $(TILE_DIR)/shift/timing.rpt
 tile-check: $(TILE_DIR)/check/floorplan.rpt
-tile-eqcheck-synth: $(TILE_DIR)/eqcheck_synth/passed
-tile-eqcheck: $(TILE_DIR)/eqcheck_place/passed
+tile-equiv-synth: $(TILE_DIR)/equiv_synth/passed
+tile-equiv: $(TILE_DIR)/equiv_place/passed
 
 # Synthesis
 $(TILE_DIR)/synth.inputs: $(TILE_RTL) constraints/jec_tile.sdc tools/synth.tcl $(TILE_FLOW)/setup.tcl tools/tools.mk
@@ -108,15 +108,17 @@ $(TILE_DIR)/check/floorplan.rpt: $(TILE_DIR)/check.inputs
 
 # Equivalence of the synthesized and the placed netlists with the RTL, with
 # scan held off and the chain output left out
-$(TILE_DIR)/eqcheck_synth.inputs: $(TILE_NETLIST) $(TILE_RTL) tools/tools.mk tools/drop_output.py
-$(TILE_DIR)/eqcheck_place.inputs: $(TILE_DIR)/place/placed.odb $(TILE_RTL) tools/tools.mk tools/drop_output.py
-$(TILE_DIR)/eqcheck_synth/passed: NETLIST := $(TILE_NETLIST)
-$(TILE_DIR)/eqcheck_place/passed: NETLIST := $(TILE_DIR)/place/placed.v
-$(TILE_DIR)/eqcheck_%/passed: $(TILE_DIR)/eqcheck_%.inputs
+$(TILE_DIR)/equiv_synth.inputs: $(TILE_NETLIST) $(TILE_RTL) tools/tools.mk tools/drop_output.py
+$(TILE_DIR)/equiv_place.inputs: $(TILE_DIR)/place/placed.odb $(TILE_RTL) tools/tools.mk tools/drop_output.py
+$(TILE_DIR)/equiv_synth/passed: NETLIST := $(TILE_NETLIST)
+$(TILE_DIR)/equiv_place/passed: NETLIST := $(TILE_DIR)/place/placed.v
+$(TILE_DIR)/equiv_%/passed: $(TILE_DIR)/equiv_%.inputs
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	tools/drop_output.py $(NETLIST) $(@D)/in/net.v scan_out
 	$(call REFERENCE,jec_tile,$(@D)/in/ref.v,$(TILE_RTL),$(CLOCK_GATE_LIB),scan_out) > $(@D)/reference.log 2>&1
 	cp -r $(TILE_DIR)/synth/stages $(@D)/in/stages
 	$(call EQUIVALENCE_JOB,$(@D)/job.yaml,jec_tile,$(SS_LIBS),scan_en: 0,clk)
-	$(call EQUIVALENCE,$$(realpath $(@D)),$@) || (tail -5 $(@D)/eqcheck.log; false)
+	$(call EQUIVALENCE,$$(realpath $(@D)),$@) || (tail -5 $(@D)/equiv.log; false)
 	cat $@
+
+include flow/jec_top/jec_top.mk

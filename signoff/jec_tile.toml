@@ -18,7 +18,6 @@ sdc = ["constraints/jec_tile_shift.sdc"]
 # Every tile input comes from a half hub register and every output goes to one
 [[timing.port]]
 name = ["*"]
-modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"

@@ -3,7 +3,7 @@ design = "designs/jec_top.json"
 
 [files]
 synth = "build/jec_top/synth/jec_top.v"
-def = "build/jec_top/place/jec_top.def"
+def = "build/jec_top/place/placed.def"
 
 # MODES
 [[mode]]
@@ -13,6 +13,40 @@ sdc = ["constraints/jec_top.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/jec_top_shift.sdc"]
+
+# SHIFT MODE PORTS
+# The specification budgets the ports in functional mode. In shift mode both
+# clocks run at 10 ns and the same budgets are kept.
+[[timing.port]]
+name = ["cand_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.329]
+
+[[timing.port]]
+name = ["ahb_*", "hresetn"]
+modes = ["shift"]
+input_ns = [0.0, 1.375]
+output_ns = [0.0, 1.375]
+
+# SCAN PORTS
+# Scan data has no functional use. A tester drives it at most 2.5 ns off the
+# edge in shift mode, and a nominal 0.1 ns is kept in functional mode.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
 
 # SCAN
 [[inserted]]

@@ -1,0 +1,123 @@
+# TOP
+# Included by the root Makefile after its content hashes and the tile. Every
+# stage follows the tile's pattern: a .inputs file of hashes, then the stage.
+
+TOP_DIR := $(BUILD)/jec_top
+TOP_FLOW := flow/jec_top
+TOP_RTL := rtl/jec_pkg.sv rtl/jec_clock_gate.sv rtl/jec_sync_bit.sv \
+  rtl/jec_input_stage.sv rtl/jec_result_sched.sv rtl/jec_stream_window.sv \
+  rtl/jec_rotation.sv rtl/jec_tree_ram.sv rtl/jec_stream_reg.sv \
+  rtl/jec_trunk_gate.sv rtl/jec_half_hub.sv rtl/jec_output_stage.sv \
+  rtl/jec_core_status.sv rtl/jec_ahb_slave.sv rtl/jec_top.sv
+TOP_SETUP := $(TOP_FLOW)/setup.tcl flow/common/kit.tcl flow/common/settings.tcl \
+  flow/common/checks.tcl flow/common/layers.tcl tools/tools.mk
+TOP_NETLIST := $(TOP_DIR)/synth/jec_top.v
+TOP_CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef)
+
+# TILE VIEWS
+# The tile's abstract and slow timing view come from its own flow. Until they
+# exist the top is built against a stand-in with the tile's pins, its port
+# budgets and the size of its floor plan, once there is one.
+TILE_ABSTRACT ?= $(BUILD)/jec_tile/abstract/jec_tile.lef
+TILE_TIMING ?= $(BUILD)/jec_tile/abstract/jec_tile_slow.lib
+ifneq ($(wildcard $(TILE_ABSTRACT)),)
+TOP_TILE_LEF := $(TILE_ABSTRACT)
+TOP_TILE_LIB := $(TILE_TIMING)
+else
+TOP_TILE_LEF := $(TOP_DIR)/stand_in/jec_tile.lef
+TOP_TILE_LIB := $(TOP_DIR)/stand_in/jec_tile.lib
+endif
+TOP_VIEWS := TILE_LEF=$(abspath $(TOP_TILE_LEF)) TILE_LIB=$(abspath $(TOP_TILE_LIB))
+TOP_LAYOUT := LEVEL_DIR=$(TOP_FLOW) $(TOP_VIEWS) OUT_DIR=$(TOP_DIR)
+
+.PHONY: top-synth top-floorplan top-place top-shift top-ir
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_DIR)/floorplan/floorplan.odb
+top-place: $(TOP_DIR)/place/placed.odb $(TOP_DIR)/place/timing.rpt $(TOP_DIR)/check/floorplan.rpt \
+  $(TOP_DIR)/image/placed.png
+top-shift: $(TOP_DIR)/shift/timing.rpt
+top-ir: $(TOP_DIR)/ir/ir.rpt
+
+# Stand-in tile
+TILE_FLOORPLAN_DEF := $(wildcard $(BUILD)/jec_tile/floorplan/floorplan.def)
+$(TOP_DIR)/stand_in.inputs: $(TOP_FLOW)/tile_stand_in.py rtl/jec_pkg.sv $(TILE_FLOORPLAN_DEF)
+$(TOP_DIR)/stand_in/jec_tile.lef: $(TOP_DIR)/stand_in.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 $(TOP_FLOW)/tile_stand_in.py --package rtl/jec_pkg.sv --lef $@ --lib $(@D)/jec_tile.lib \
+	  $(if $(TILE_FLOORPLAN_DEF),--floorplan $(TILE_FLOORPLAN_DEF))
+$(TOP_DIR)/stand_in/jec_tile.lib: $(TOP_DIR)/stand_in/jec_tile.lef
+
+# Synthesis, with the tile and the SRAM as Liberty cells
+$(TOP_DIR)/synth.inputs: $(TOP_RTL) $(TOP_TILE_LIB) constraints/jec_top.sdc tools/synth.tcl $(TOP_SETUP)
+$(TOP_NETLIST): $(TOP_DIR)/synth.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TOP_VIEWS) $(call SYNTHESIZE,$(TOP_FLOW),$(@D),$(TOP_RTL),$(@D)/synth.log) || (tail -20 $(@D)/synth.log; false)
+
+# Outline, tiles, SRAMs, fences, taps, pins, power grid and bumps
+$(TOP_DIR)/floorplan.inputs: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_SETUP) constraints/jec_top.sdc \
+  $(addprefix $(TOP_FLOW)/,floorplan.tcl pins.tcl pdn.tcl)
+$(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/floorplan.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TOP_LAYOUT)/floorplan NETLIST=$(TOP_NETLIST) \
+	  $(call LAYOUT,$(TOP_FLOW)/floorplan.tcl,$(@D)/floorplan.log) || (tail -20 $(@D)/floorplan.log; false)
+	grep -E '^(Floorplan|Fence|Bumps):' $(@D)/floorplan.log
+
+# Timing-driven global placement, and the constraint, macro and supply checks
+$(TOP_DIR)/global.inputs: $(TOP_DIR)/floorplan/floorplan.odb $(TOP_SETUP) constraints/jec_top.sdc \
+  $(TOP_FLOW)/place.tcl $(TOP_FLOW)/clock.tcl
+$(TOP_DIR)/global/global.odb: $(TOP_DIR)/global.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TOP_LAYOUT)/global FLOORPLAN_DB=$(TOP_DIR)/floorplan/floorplan.odb \
+	  $(call LAYOUT,$(TOP_FLOW)/place.tcl,$(@D)/global.log) || (tail -20 $(@D)/global.log; false)
+	grep -E '^Macros:' $(@D)/global.log
+
+# Repair, legalization, timing repair and timing at SS
+$(TOP_DIR)/place.inputs: $(TOP_DIR)/global/global.odb $(TOP_SETUP) constraints/jec_top.sdc \
+  $(TOP_FLOW)/detail.tcl $(TOP_FLOW)/clock.tcl flow/common/report.tcl
+$(TOP_DIR)/place/placed.odb: $(TOP_DIR)/place.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TOP_LAYOUT)/place GLOBAL_DB=$(TOP_DIR)/global/global.odb \
+	  $(call LAYOUT,$(TOP_FLOW)/detail.tcl,$(@D)/place.log) || (tail -20 $(@D)/place.log; false)
+	sed -n '/^Worst setup/,/^Worst hold/p' $(@D)/placed.rpt
+
+$(TOP_DIR)/report.inputs: $(TOP_DIR)/place/placed.odb $(TOP_SETUP) constraints/jec_top.sdc \
+  $(TOP_FLOW)/report.tcl $(TOP_FLOW)/clock.tcl
+$(TOP_DIR)/place/timing.rpt: $(TOP_DIR)/report.inputs
+	$(TOP_LAYOUT)/place PLACED_DB=$(TOP_DIR)/place/placed.odb \
+	  $(call LAYOUT,$(TOP_FLOW)/report.tcl,$(TOP_DIR)/place/report.log) || (tail -20 $(TOP_DIR)/place/report.log; false)
+	head -1 $@
+
+# Shift mode on the placed top
+$(TOP_DIR)/shift.inputs: $(TOP_DIR)/place/placed.odb $(TOP_SETUP) flow/common/mode.tcl $(TOP_FLOW)/clock.tcl \
+  constraints/jec_top_shift.sdc
+$(TOP_DIR)/shift/timing.rpt: $(TOP_DIR)/shift.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TOP_LAYOUT)/shift PLACED_DB=$(TOP_DIR)/place/placed.odb SDC=constraints/jec_top_shift.sdc \
+	  $(call LAYOUT,flow/common/mode.tcl,$(@D)/shift.log) || (tail -20 $(@D)/shift.log; false)
+	head -2 $@
+
+# Static drop over the bump array, with the tile's power estimated
+$(TOP_DIR)/floorplan/bumps.csv: $(TOP_DIR)/floorplan/floorplan.odb
+$(TOP_DIR)/ir.inputs: $(TOP_DIR)/place/placed.odb $(TOP_DIR)/floorplan/bumps.csv $(TOP_SETUP) $(TOP_FLOW)/ir.tcl
+$(TOP_DIR)/ir/ir.rpt: $(TOP_DIR)/ir.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TOP_LAYOUT)/ir PLACED_DB=$(TOP_DIR)/place/placed.odb BUMPS=$(TOP_DIR)/floorplan/bumps.csv \
+	  $(call LAYOUT,$(TOP_FLOW)/ir.tcl,$(@D)/ir.log) || (tail -20 $(@D)/ir.log; false)
+	grep -E 'Worstcase IR drop|Percentage drop' $(@D)/ir.log | tee $@
+
+# Picture of the placed top
+$(TOP_DIR)/image.inputs: $(TOP_DIR)/place/placed.odb $(TOP_FLOW)/picture.tcl
+$(TOP_DIR)/image/placed.png: $(TOP_DIR)/image.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TOP_VIEWS) DEF=$(TOP_DIR)/place/placed.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(@D)/image.log 2>&1 || (tail $(@D)/image.log; false)
+	test -s $@
+
+# Floor plan targets
+$(TOP_DIR)/check.inputs: $(TOP_DIR)/place/placed.odb $(TOP_TILE_LEF) $(TOP_FLOW)/setup.tcl scripts/check_top_floorplan.py
+$(TOP_DIR)/check/floorplan.rpt: $(TOP_DIR)/check.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 scripts/check_top_floorplan.py --def $(TOP_DIR)/place/placed.def \
+	  --lef $(TOP_CELL_LEFS) $(TOP_TILE_LEF) > $@ || (grep FAIL $@; false)
+	cat $@

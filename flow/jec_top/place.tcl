@@ -1,0 +1,23 @@
+source flow/jec_top/setup.tcl
+source flow/common/kit.tcl
+read_db $::env(FLOORPLAN_DB)
+source flow/common/checks.tcl
+read_checked_sdc $sdc_file
+source flow/common/settings.tcl
+source flow/common/layers.tcl
+source flow/jec_top/clock.tcl
+set out_dir $::env(OUT_DIR)
+
+# GLOBAL PLACEMENT
+# Tiles and SRAMs stay where the floorplan put them, and the half hubs in
+# their fences.
+global_placement -timing_driven -density $place_density
+
+# CHECKS
+estimate_parasitics -placement
+check_constrained $out_dir/constraints.rpt
+check_macros
+check_supplies {VDD VSS} 0
+
+write_db $out_dir/global.odb
+write_def $out_dir/global.def
