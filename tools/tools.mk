@@ -11,7 +11,9 @@ TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version
 
 # SYNTHESIS
 # $(1) flow folder of the level, $(2) output folder, $(3) RTL files
+# A pin wired to the wrong width (SV-069) stops the flow.
 SYNTHESIZE = THREADS=$(TOOL_THREADS) RTL_FILES="$(3)" $(GATESYN) tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1 \
+  && ! grep -E 'SV-069' $(2)/synth.log \
   && grep -E 'FLOW-04[06]' $(2)/synth.log
 
 # LAYOUT
@@ -48,5 +50,5 @@ space := $(subst ,, )
 
 # $(1) real work folder with the job file and its inputs in in/, $(2) the
 # verdict, written only on a pass
-EQUIVALENCE = (cd $(1) && $(EQCHECK) --config job.yaml) > $(1)/eqcheck.log 2>&1 \
-  && grep -o 'Verdict: EQUIVALENT (exit 0)' $(1)/eqcheck.log > $(2)
+EQUIVALENCE = (cd $(1) && $(EQCHECK) --config job.yaml) > $(1)/equiv.log 2>&1 \
+  && grep -o 'Verdict: EQUIVALENT (exit 0)' $(1)/equiv.log > $(2)
