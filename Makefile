@@ -36,8 +36,12 @@ TILE_RTL := rtl/jec_pkg.sv rtl/jec_clock_gate.sv $(sort $(wildcard rtl/jec_tile*
 TILE_SETUP := $(TILE_FLOW)/setup.tcl flow/common/kit.tcl flow/common/settings.tcl flow/common/checks.tcl tools/tools.mk
 TILE_NETLIST := $(TILE_DIR)/synth/jec_tile.v
 TILE_ENV := LEVEL_DIR=$(TILE_FLOW)
+TILE_CORNERS := SS TT FF
+TILE_CORNER_SETUP := $(TILE_FLOW)/setup.tcl flow/common/corners.tcl flow/common/settings.tcl flow/common/checks.tcl \
+  tools/tools.mk
 
-.PHONY: tile tile-synth tile-floorplan tile-global tile-place tile-shift tile-check tile-equiv-synth tile-equiv
+.PHONY: tile tile-synth tile-floorplan tile-global tile-place tile-shift tile-check tile-equiv-synth tile-equiv \
+  tile-cts tile-equiv-cts tile-groute tile-views
 tile: tile-place tile-shift tile-check tile-equiv-synth tile-equiv
 tile-synth: $(TILE_NETLIST)
 tile-floorplan: $(TILE_DIR)/floorplan/floorplan.odb
@@ -47,6 +51,12 @@ tile-shift: $(TILE_DIR)/shift/timing.rpt
 tile-check: $(TILE_DIR)/check/floorplan.rpt
 tile-equiv-synth: $(TILE_DIR)/equiv_synth/passed
 tile-equiv: $(TILE_DIR)/equiv_place/passed
+tile-cts: $(TILE_DIR)/cts/cts.odb $(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/cts/timing_$(corner).rpt)
+tile-equiv-cts: $(TILE_DIR)/equiv_cts/passed
+tile-groute: $(TILE_DIR)/groute/groute.odb $(TILE_DIR)/groute/congestion.png \
+  $(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/groute/timing_$(corner).rpt)
+tile-views: $(TILE_DIR)/abstract/jec_tile.lef $(TILE_DIR)/abstract/jec_tile.v \
+  $(foreach view,slow typical fast,$(TILE_DIR)/abstract/jec_tile_$(view).lib)
 
 # Synthesis
 $(TILE_DIR)/synth.inputs: $(TILE_RTL) constraints/jec_tile.sdc tools/synth.tcl $(TILE_FLOW)/setup.tcl tools/tools.mk
@@ -97,6 +107,74 @@ $(TILE_DIR)/image/placed.png: $(TILE_DIR)/image.inputs
 	  openroad -no_splash -gui -exit flow/common/image.tcl > $(@D)/image.log 2>&1 || (tail $(@D)/image.log; false)
 	test -s $@
 
+# Clock tree, port budgets from the tree, and setup and hold repair at SS and FF
+$(TILE_DIR)/cts.inputs: $(TILE_DIR)/place/placed.odb $(TILE_CORNER_SETUP) $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/clock.tcl \
+  flow/common/layers.tcl flow/common/report.tcl constraints/jec_tile.sdc
+$(TILE_DIR)/cts/cts.odb: $(TILE_DIR)/cts.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TILE_ENV) OUT_DIR=$(@D) PLACED_DB=$(TILE_DIR)/place/placed.odb \
+	  $(call LAYOUT,$(TILE_FLOW)/cts.tcl,$(@D)/cts.log) || (tail -20 $(@D)/cts.log; false)
+	grep -E '^(Clock|Hold):' $(@D)/cts.log
+	sed -n '/^Core:/,/^Worst hold/p' $(@D)/placed.rpt
+
+# Global route on M2 to M5, with the congestion by distance from the pin edge
+$(TILE_DIR)/groute.inputs: $(TILE_DIR)/cts/cts.odb $(TILE_CORNER_SETUP) $(TILE_FLOW)/groute.tcl $(TILE_FLOW)/clock.tcl \
+  flow/common/layers.tcl flow/common/report.tcl constraints/jec_tile.sdc
+$(TILE_DIR)/groute/groute.odb: $(TILE_DIR)/groute.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TILE_ENV) OUT_DIR=$(@D) CTS_DB=$(TILE_DIR)/cts/cts.odb \
+	  $(call LAYOUT,$(TILE_FLOW)/groute.tcl,$(@D)/groute.log) || (tail -20 $(@D)/groute.log; false)
+	grep -E '^Route:' $(@D)/groute.log
+	grep -E 'whole die|^M[2-5] +0.0-' $(@D)/congestion.rpt
+
+$(TILE_DIR)/congestion.inputs: $(TILE_DIR)/groute/groute.odb $(TILE_FLOW)/congestion_image.tcl
+$(TILE_DIR)/groute/congestion.png: $(TILE_DIR)/congestion.inputs
+	$(TILE_ENV) DEF=$(TILE_DIR)/groute/groute.def GCELLS=$(TILE_DIR)/groute/gcells.csv IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit $(TILE_FLOW)/congestion_image.tcl > $(@D)/image.log 2>&1 || (tail $(@D)/image.log; false)
+	test -s $@
+
+# Timing and the clock at each corner, in a session of its own
+$(TILE_DIR)/cts_timing.inputs: $(TILE_DIR)/cts/cts.odb $(TILE_CORNER_SETUP) $(TILE_FLOW)/timing.tcl $(TILE_FLOW)/clock.tcl \
+  constraints/jec_tile.sdc
+$(TILE_DIR)/groute_timing.inputs: $(TILE_DIR)/groute/groute.odb $(TILE_CORNER_SETUP) $(TILE_FLOW)/timing.tcl \
+  $(TILE_FLOW)/clock.tcl constraints/jec_tile.sdc
+$(TILE_DIR)/cts/timing_%.rpt: STAGE_DB := $(TILE_DIR)/cts/cts.odb
+$(TILE_DIR)/cts/timing_%.rpt: PARASITICS := -placement
+$(TILE_DIR)/cts/timing_%.rpt: $(TILE_DIR)/cts_timing.inputs
+	$(TILE_ENV) CORNER=$* DB=$(STAGE_DB) PARASITICS=$(PARASITICS) REPORT=$@ \
+	  $(call LAYOUT,$(TILE_FLOW)/timing.tcl,$(@D)/timing_$*.log) || (tail -20 $(@D)/timing_$*.log; false)
+	head -6 $@
+$(TILE_DIR)/groute/timing_%.rpt: STAGE_DB := $(TILE_DIR)/groute/groute.odb
+$(TILE_DIR)/groute/timing_%.rpt: PARASITICS := -global_routing
+$(TILE_DIR)/groute/timing_%.rpt: $(TILE_DIR)/groute_timing.inputs
+	$(TILE_ENV) CORNER=$* DB=$(STAGE_DB) PARASITICS=$(PARASITICS) REPORT=$@ \
+	  $(call LAYOUT,$(TILE_FLOW)/timing.tcl,$(@D)/timing_$*.log) || (tail -20 $(@D)/timing_$*.log; false)
+	head -6 $@
+
+# Views for the top: abstract and post-CTS netlist, then one timing model a
+# corner from the constraints without their port drivers
+$(TILE_DIR)/abstract.inputs: $(TILE_DIR)/groute/groute.odb $(TILE_SETUP) $(TILE_FLOW)/abstract.tcl
+$(TILE_DIR)/abstract/jec_tile.lef: $(TILE_DIR)/abstract.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TILE_ENV) OUT_DIR=$(@D) ROUTED_DB=$(TILE_DIR)/groute/groute.odb \
+	  $(call LAYOUT,$(TILE_FLOW)/abstract.tcl,$(@D)/abstract.log) || (tail -20 $(@D)/abstract.log; false)
+	grep -E '^  (SIZE|PIN VDD|PIN VSS)' $@
+$(TILE_DIR)/abstract/jec_tile.v: $(TILE_DIR)/abstract/jec_tile.lef
+
+$(TILE_DIR)/abstract/views.sdc: constraints/jec_tile.sdc $(TILE_DIR)/abstract/jec_tile.lef
+	sed '/^set_driving_cell/d' $< > $@
+	! grep -n 'set_driving_cell' $@ || (rm $@; false)
+
+VIEW_CORNER_slow := SS
+VIEW_CORNER_typical := TT
+VIEW_CORNER_fast := FF
+$(TILE_DIR)/model.inputs: $(TILE_DIR)/groute/groute.odb $(TILE_CORNER_SETUP) $(TILE_FLOW)/model.tcl $(TILE_FLOW)/clock.tcl \
+  flow/common/layers.tcl constraints/jec_tile.sdc
+$(TILE_DIR)/abstract/jec_tile_%.lib: $(TILE_DIR)/model.inputs $(TILE_DIR)/abstract/views.sdc
+	$(TILE_ENV) CORNER=$(VIEW_CORNER_$*) ROUTED_DB=$(TILE_DIR)/groute/groute.odb SDC=$(TILE_DIR)/abstract/views.sdc \
+	  LIBRARY=jec_tile_$* LIBERTY=$@ $(call LAYOUT,$(TILE_FLOW)/model.tcl,$(@D)/model_$*.log) || (tail -20 $(@D)/model_$*.log; false)
+	grep -m1 'library (' $@
+
 # Floor plan and scan targets
 $(TILE_DIR)/check.inputs: $(TILE_DIR)/place/placed.odb $(TILE_NETLIST) scripts/check_floorplan.tcl \
   $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/scan.tcl
@@ -106,12 +184,14 @@ $(TILE_DIR)/check/floorplan.rpt: $(TILE_DIR)/check.inputs
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(@D)/check.log 2>&1 || (grep -E '^(FAIL|Error)' $(@D)/check.log; false)
 	tail -1 $(@D)/check.log
 
-# Equivalence of the synthesized and the placed netlists with the RTL, with
-# scan held off and the chain output left out
+# Equivalence of the synthesized, placed and post-CTS netlists with the RTL,
+# with scan held off and the chain output left out
 $(TILE_DIR)/equiv_synth.inputs: $(TILE_NETLIST) $(TILE_RTL) tools/tools.mk tools/drop_output.py
 $(TILE_DIR)/equiv_place.inputs: $(TILE_DIR)/place/placed.odb $(TILE_RTL) tools/tools.mk tools/drop_output.py
 $(TILE_DIR)/equiv_synth/passed: NETLIST := $(TILE_NETLIST)
 $(TILE_DIR)/equiv_place/passed: NETLIST := $(TILE_DIR)/place/placed.v
+$(TILE_DIR)/equiv_cts.inputs: $(TILE_DIR)/cts/cts.odb $(TILE_RTL) tools/tools.mk tools/drop_output.py
+$(TILE_DIR)/equiv_cts/passed: NETLIST := $(TILE_DIR)/cts/cts.v
 $(TILE_DIR)/equiv_%/passed: $(TILE_DIR)/equiv_%.inputs
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	tools/drop_output.py $(NETLIST) $(@D)/in/net.v scan_out
@@ -122,3 +202,8 @@ $(TILE_DIR)/equiv_%/passed: $(TILE_DIR)/equiv_%.inputs
 	cat $@
 
 include flow/jec_top/jec_top.mk
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -9,17 +9,22 @@ set rc_file $platform_dir/setRC.tcl
 set tracks_file $platform_dir/openRoad/make_tracks.tcl
 set site asap7sc7p5t
 
-# LVT comes first, so its cells are the default of every step.
+# LVT comes first, so its cells are the default of every step. The kit gives
+# the FF library of the RVT SIMPLE group under two names.
 set cell_lefs {}
-set liberty_files {}
+set corner_liberty_files {}
 foreach vt {LVT RVT SLVT} {
   set tag [string map {VT {}} $vt]
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-  foreach group {INVBUF SIMPLE AO OA} {
-    lappend liberty_files [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz] 0]
+  foreach corner {SS TT FF} {
+    foreach group {INVBUF SIMPLE AO OA} {
+      dict lappend corner_liberty_files $corner \
+        [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+    }
+    dict lappend corner_liberty_files $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
-  lappend liberty_files $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
+set liberty_files [dict get $corner_liberty_files SS]
 
 # CELLS
 # The fractional-drive cells crowd M1 pin access. Every flop must be a
