@@ -1,0 +1,52 @@
+#!/bin/bash
+# Runs every check of a landing in turn and counts them.
+set -uo pipefail
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: PASS"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL"
+  fi
+}
+
+signoff_step() {
+  local log=build/ci/$1.log
+  shift
+  mkdir -p build/ci
+  signoff run "$@" > "$log" 2>&1
+  local status=$?
+  grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^ +fail|^ +note' "$log"
+  [ $status -eq 0 ] && tail -1 "$log" | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+# MODEL AND DOCUMENTS
+step model python3 -m pytest -q model
+step documents bash -c 'for file in doc/*.rst runs/*.rst; do python3 -m docutils --halt=warning "$file" /dev/null || exit 1; done'
+
+# FUNCTION
+step tile-function signoff_step tile-function signoff/jec_tile.toml --only lock,design,bench,mutants
+step top-function signoff_step top-function signoff/jec_top.toml --only lock,design,bench,mutants
+
+# TILE FLOW TO PLACEMENT
+step tile-flow make tile-place tile-check
+step tile-equivalence make tile-equiv
+step tile-early signoff_step tile-early signoff/jec_tile.toml --early build/jec_tile/place/placed.def
+
+# TOP FLOW TO PLACEMENT
+step top-flow make top-place
+step top-early signoff_step top-early signoff/jec_top.toml --early build/jec_top/place/placed.def
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
