@@ -6,13 +6,13 @@ wires were estimated on M5, and the SDC was read again after the tree so that
 port budgets follow the mean clock arrival. Setup was repaired at SS and hold
 at FF.
 
-====== ==================== ====================== =========== =========== =========
-Corner Mean latency        Port registers         Clock slew  WNS         Hold
-====== ==================== ====================== =========== =========== =========
-SS    148.0 ps              -4.4 to +3.0 ps        36.2 ps     +24.3 ps    +20.3 ps
-TT    109.5 ps              -3.7 to +2.3 ps        29.9 ps     +170.6 ps   +12.7 ps
-FF    88.6 ps               -3.8 to +2.6 ps        27.4 ps     +237.4 ps   +4.5 ps
-====== ==================== ====================== =========== =========== =========
+====== ============ =============== ========== ========= ========
+Corner Mean latency Port registers  Clock slew WNS       Hold
+====== ============ =============== ========== ========= ========
+SS     148.0 ps     -4.4 to +3.0 ps 36.2 ps    +24.3 ps  +20.3 ps
+TT     109.5 ps     -3.7 to +2.3 ps 29.9 ps    +170.6 ps +12.7 ps
+FF     88.6 ps      -3.8 to +2.6 ps 27.4 ps    +237.4 ps +4.5 ps
+====== ============ =============== ========== ========= ========
 
 Hold took 1,319 buffers, mostly on the 1,245 input paths, because the tile's
 inputs have no outside hold time in the budget. With plain buffers instead of
