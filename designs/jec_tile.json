@@ -47,10 +47,12 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=spacing",
+      "+test=core_reset"
     ]
   },
   "spec": "doc/plan.rst",

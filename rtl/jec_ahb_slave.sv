@@ -160,7 +160,7 @@ module jec_ahb_slave
 
   // CTRL AND ERROR
   assign error_clear = data_error_write && ahb_hready ? ahb_hwdata[3:0] : 4'd0;
-  assign refused_write = (write_word && refused) || hold_refused;
+  assign refused_write = (transfer && ahb_hwrite && refused) || hold_refused;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
