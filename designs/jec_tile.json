@@ -51,6 +51,7 @@
     "instance": "dut.u_tile_0",
     "plusargs": [
       "+test=workload",
+      "+test=vectors",
       "+test=spacing",
       "+test=core_reset"
     ]

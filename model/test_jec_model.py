@@ -481,6 +481,7 @@ def test_vectors_meet_every_goal():
 LEAF_INDEX = jm.leaf_index
 FEATURES = jm.features
 REGION_VALUES = jm.region_values
+ROUND_ENERGY = jm.round_energy
 
 def median_high(ring):
     ordered = sorted(ring)
@@ -519,6 +520,11 @@ def leaf_index_children_swapped(tree, features):
         feature, threshold = tree.nodes[node]
         node = 2 * node + 1 + int(features[feature] <= threshold)
     return node - jm.NODE_COUNT
+
+
+def leaf_index_threshold_even(tree, features):
+    even = jm.Tree([(feature, threshold & ~1) for feature, threshold in tree.nodes], tree.leaves)
+    return LEAF_INDEX(even, features)
 
 
 def wrapped_features(values, veto, position):
@@ -567,6 +573,18 @@ def unsigned_leaves(trees, features):
     return sum(tree.leaves[jm.leaf_index(tree, features)] & 0xFFFF for tree in trees)
 
 
+def low_limit(feature):
+    def lowered(values, veto, position):
+        features = FEATURES(values, veto, position)
+        features[feature] = min(features[feature], jm.FEATURE_MAX - 1)
+        return features
+    return lowered
+
+
+def subtraction_13_bits(subtracted, total):
+    return ROUND_ENERGY(subtracted & 0x1FFF, total)
+
+
 MUTANTS = {
     "median s[8] and s[9]": ("pileup_density", median_high),
     "median s[6] and s[7]": ("pileup_density", median_low),
@@ -574,6 +592,7 @@ MUTANTS = {
     "strict compare": ("leaf_index", leaf_index_strict),
     "leaf index reversed": ("leaf_index", leaf_index_reversed),
     "children swapped": ("leaf_index", leaf_index_children_swapped),
+    "threshold bit 0 lost": ("leaf_index", leaf_index_threshold_even),
     "features wrap": ("features", wrapped_features),
     "features unsaturated": ("features", jm.raw_features),
     "side columns in every row": ("features", side_rows_all),
@@ -584,7 +603,10 @@ MUTANTS = {
     "energy wraps": ("round_energy", wrap_energy),
     "subtraction wraps": ("subtracted_energy", unclamped_subtraction),
     "leaves unsigned": ("leaf_sum", unsigned_leaves),
+    "subtracted energy summed in 13 bits": ("round_energy", subtraction_13_bits),
 }
+MUTANTS.update({f"f{feature} limited to 4094": ("features", low_limit(feature))
+                for feature in gen_vectors.SATURATING})
 
 
 @pytest.fixture(scope="module")

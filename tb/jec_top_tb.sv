@@ -637,6 +637,30 @@ module jec_top_tb;
     fail($sformatf("timed out waiting for %s", what));
   endtask
 
+  // A number of clk cycles, at least `least`, after which both clocks return to the same phase, or 0
+  // when that takes too long
+  function automatic int phase_cycles(int least);
+    longint clk_ps = longint'($rtoi((clk_period - clk_high) * 1000.0 + 0.5) + $rtoi(clk_high * 1000.0 + 0.5));
+    longint hclk_ps = longint'($rtoi(HCLK_PERIOD * 1000.0 + 0.5));
+    longint divisor = clk_ps;
+    longint other = hclk_ps;
+    longint rest;
+    int base;
+    while (other != 0) begin
+      rest = divisor % other;
+      divisor = other;
+      other = rest;
+    end
+    if (hclk_ps / divisor > 4000) return 0;
+    base = int'(hclk_ps / divisor);
+    return base * ((least + base - 1) / base);
+  endfunction
+
+  function automatic bit hclk_edge_at(realtime when);
+    longint offset = longint'($rtoi((when - HCLK_PHASE) * 1000.0 + 0.5));
+    return offset % longint'($rtoi(HCLK_PERIOD * 500.0 + 0.5)) == 0;
+  endfunction
+
   task automatic wait_hclk(int cycles);
     repeat (cycles) @(negedge hclk);
   endtask
@@ -1251,6 +1275,12 @@ module jec_top_tb;
     send_crossing(30, 5, 1);
     drain();
 
+    // Lone candidates on tiles 0 and 1, 32 cycles apart. A tree window that failed to close would
+    // restart every 32 cycles and meet the result of the other tile of the hub.
+    send_crossing(31, 1);
+    send_crossing(26, 1, 1);
+    drain();
+
     // Close crossings with distinct values, distinct ring medians and hot regions
     crossing_style = STYLE_MIXED;
     foreach (gaps[i]) send_crossing(gaps[i], SLOT_COUNT);
@@ -1486,12 +1516,20 @@ module jec_top_tb;
     check_error_register();
   endtask
 
+  localparam int RELEASE_ROUNDS = 8;
+
   task automatic run_load_switch();
     logic [31:0] status;
     logic [31:0] value;
     tree_t tree;
     ahb_transfer transfers [$];
+    ahb_transfer transfer;
     int refused;
+    int period;
+    int start;
+    realtime round_start;
+    int release_refusals [RELEASE_ROUNDS];
+    int release_taken [RELEASE_ROUNDS];           // ps after the start of the round
 
     start_up();
     load_both();
@@ -1572,6 +1610,58 @@ module jec_top_tb;
     check_error_register();
     refused = error_counts[REFUSED_WRITE];
     if (refused != 8) fail($sformatf("%0d refused writes, 8 planned", refused));
+
+    // A write that meets the end of a commit fares alike in either staging buffer. Each round seals
+    // three words, so rounds one phase period apart use the buffers in turn under the same clock
+    // phases, and only the buffer differs between the two rounds of a pair.
+    period = phase_cycles(600);
+    if (period == 0) begin
+      note("staging buffers not compared, the clocks share no short period");
+      return;
+    end
+    // The rounds start one cycle later when their first clk edge meets an hclk edge, because the order
+    // of the two processes would then be up to the simulator
+    drive_idle(1);
+    start = cycle + 1;
+    if (hclk_edge_at($realtime + clk_period)) start++;
+    for (int round = 0; round < RELEASE_ROUNDS; round++) begin
+      drive_idle(start + round * period - cycle);
+      round_start = $realtime;
+      tree = next_tree();
+      fork
+        send_crossing(26, SLOT_COUNT);
+        begin
+          wait_hclk(round / 2);
+          transfers.delete();
+          for (int word = 0; word < 2; word++) queue_word(transfers, 7, word, tree[256*word +: 256]);
+          ahb_run(transfers);
+          release_refusals[round] = 0;
+          do begin
+            transfer = write_transfer(lane_address(8, 0), tree[31:0], EXPECT_ANY);
+            transfers.delete();
+            transfers.push_back(transfer);
+            ahb_run(transfers);
+            if (transfer.error) release_refusals[round]++;
+          end while (transfer.error && release_refusals[round] < 100);
+          if (transfer.error) fail("lane 0 still refused long after the core went idle");
+          release_taken[round] = $rtoi((transfer.data_edge - round_start) * 1000.0 + 0.5);
+          transfers.delete();
+          for (int lane = 1; lane < 8; lane++)
+            transfers.push_back(write_transfer(lane_address(8, lane), tree[32*lane +: 32]));
+          ahb_run(transfers);
+        end
+      join
+      drain();
+      wait_commits();
+      drive_idle(1);
+      if (cycle >= start + (round + 1) * period) fail($sformatf("staging buffer round %0d overran its period", round));
+    end
+    for (int round = 0; round < RELEASE_ROUNDS; round += 2)
+      if (release_refusals[round] != release_refusals[round + 1] || release_taken[round] != release_taken[round + 1])
+        fail($sformatf("staging buffers differ with the host %0d hclk cycles late: %0d and %0d refusals, %s",
+                       round / 2, release_refusals[round], release_refusals[round + 1],
+                       $sformatf("taken at %0d and %0d ps", release_taken[round], release_taken[round + 1])));
+    check_error_register();
   endtask
 
   task automatic run_bus_errors();
