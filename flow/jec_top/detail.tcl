@@ -30,6 +30,10 @@ check_placement -verbose
 global_connect
 check_supplies {VDD VSS} 1
 
+# SCAN CHAINS
+source flow/jec_top/scan.tcl
+check_top_chains [concat $core_chains $fabric_chain] [concat [lrepeat [llength $core_chains] clk] hclk]
+
 # TIMING
 estimate_parasitics -placement
 check_constrained $out_dir/constraints.rpt

@@ -18,7 +18,9 @@ set tile [[ord::get_db] findMaster $tile_master]
 set tile_width [microns [$tile getWidth]]
 set tile_height [microns [$tile getHeight]]
 
-set column_pitch [expr {ceil(($tile_width + $column_channel) / $x_grid) * $x_grid}]
+# The pitch is rounded down to the grid, so that no channel is wider than the
+# specification's 12 um.
+set column_pitch [expr {floor(($tile_width + $column_channel) / $x_grid) * $x_grid}]
 set column_x {}
 for {set column 0} {$column < 5} {incr column} {
   lappend column_x [snap [expr {$west_band + $band_channel + $column * $column_pitch}] $x_grid]
@@ -99,18 +101,26 @@ foreach name $srams {
   set sram_y [snap [expr {$sram_y + $sram_height}] 0.048]
 }
 
+# SCAN FLOPS
+# Swapped ahead of the fences, which collect their cells by name.
+source flow/jec_top/scan.tcl
+source flow/common/scan.tcl
+swap_scan_flops $scan_twins $scan_enable
+
 # HALF HUB FENCES
 # Each half hub stays in its row channel beside the tiles that it feeds, and
 # the output stage at the east end of the upper channel, next to the result
-# pins. At depth 5 a half hub's registers alone fill about half of its stretch
-# of channel, so each fence also takes the near half of the column channels
-# on either side, for half a tile height above and below the row channel. The
-# fences must not overlap, so the upper hub of group 2 leaves the last
-# stretch of its channel to the output stage. They are inclusive, so
-# repeaters and clock buffers can still use the channels.
+# pins. At depth 5 a half hub's registers alone fill over two thirds of its
+# stretch of channel, so each fence also takes the near half of the
+# column channels on either side, along the whole height of the tiles above
+# and below the row channel. Shorter stubs crowd the channel and its pin
+# fields, and the wires that the router then takes over the tiles. The fences
+# must not overlap, so the upper hub of group 2 leaves the last stretch of its
+# channel to the output stage. They are inclusive, so repeaters and clock
+# buffers can still use the channels.
 set lower_channel_box [list [expr {[lindex $row_y 0] + $tile_height + $macro_halo}] [expr {[lindex $row_y 1] - $macro_halo}]]
 set upper_channel_box [list [expr {[lindex $row_y 2] + $tile_height + $macro_halo}] [expr {[lindex $row_y 3] - $macro_halo}]]
-set stub_length [expr {$tile_height / 2.0}]
+set stub_length $tile_height
 set output_stage_length 12.0
 set output_west [expr {$notch_x - $core_margin - $output_stage_length}]
 
@@ -174,6 +184,34 @@ foreach {unit boxes} $fences {
   foreach inst $members { $group addInst $inst }
   puts [format "Fence: %s, %d cells in %d boxes of %.0f um2 from x %.1f to %.1f" $unit [llength $members] \
     [llength $boxes] $area [lindex $boxes 0 0] [lindex $boxes 0 2]]
+}
+
+# TRUNK GATES
+# Synthesis flattens the isolation gates, so each is found as the cell that
+# drives a stream bit of the first half hub past group 0, through buffers and
+# inverters. It joins that half hub's fence, just past group 0's tap.
+foreach {first_hub trunk} {u_hub_lower_1 lower u_hub_upper_1 upper} {
+  set group [$block findGroup $first_hub]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string first $first_hub.tile_stream [$inst getName]] != 0} continue
+    set net [[$inst findITerm D] getNet]
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$driver ne "" && $driver ni $gates} {
+      lappend gates $driver
+    }
+  }
+  foreach gate $gates {
+    $group addInst $gate
+  }
+  puts "Fence: [llength $gates] isolation gates of the $trunk trunk in $first_hub"
 }
 
 # ROWS AND TAPS

@@ -16,37 +16,22 @@ TOP_CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.le
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef)
 
 # TILE VIEWS
-# The tile's abstract and slow timing view come from its own flow. Until they
-# exist the top is built against a stand-in with the tile's pins, its port
-# budgets and the size of its floor plan, once there is one.
-TILE_ABSTRACT ?= $(BUILD)/jec_tile/abstract/jec_tile.lef
-TILE_TIMING ?= $(BUILD)/jec_tile/abstract/jec_tile_slow.lib
-ifneq ($(wildcard $(TILE_ABSTRACT)),)
-TOP_TILE_LEF := $(TILE_ABSTRACT)
-TOP_TILE_LIB := $(TILE_TIMING)
-else
-TOP_TILE_LEF := $(TOP_DIR)/stand_in/jec_tile.lef
-TOP_TILE_LIB := $(TOP_DIR)/stand_in/jec_tile.lib
-endif
+# The tile's abstract and slow timing view come from its own flow, which
+# rebuilds them whenever the tile changes.
+TOP_TILE_LEF := $(TILE_DIR)/abstract/jec_tile.lef
+TOP_TILE_LIB := $(TILE_DIR)/abstract/jec_tile_slow.lib
 TOP_VIEWS := TILE_LEF=$(abspath $(TOP_TILE_LEF)) TILE_LIB=$(abspath $(TOP_TILE_LIB))
 TOP_LAYOUT := LEVEL_DIR=$(TOP_FLOW) $(TOP_VIEWS) OUT_DIR=$(TOP_DIR)
 
-.PHONY: top-synth top-floorplan top-place top-shift top-ir
+.PHONY: top-synth top-floorplan top-place top-shift top-ir top-groute top-flat
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_DIR)/floorplan/floorplan.odb
 top-place: $(TOP_DIR)/place/placed.odb $(TOP_DIR)/place/timing.rpt $(TOP_DIR)/check/floorplan.rpt \
   $(TOP_DIR)/image/placed.png
 top-shift: $(TOP_DIR)/shift/timing.rpt
 top-ir: $(TOP_DIR)/ir/ir.rpt
-
-# Stand-in tile
-TILE_FLOORPLAN_DEF := $(wildcard $(BUILD)/jec_tile/floorplan/floorplan.def)
-$(TOP_DIR)/stand_in.inputs: $(TOP_FLOW)/tile_stand_in.py rtl/jec_pkg.sv $(TILE_FLOORPLAN_DEF)
-$(TOP_DIR)/stand_in/jec_tile.lef: $(TOP_DIR)/stand_in.inputs
-	rm -rf $(@D) && mkdir -p $(@D)
-	python3 $(TOP_FLOW)/tile_stand_in.py --package rtl/jec_pkg.sv --lef $@ --lib $(@D)/jec_tile.lib \
-	  $(if $(TILE_FLOORPLAN_DEF),--floorplan $(TILE_FLOORPLAN_DEF))
-$(TOP_DIR)/stand_in/jec_tile.lib: $(TOP_DIR)/stand_in/jec_tile.lef
+top-groute: $(TOP_DIR)/groute/groute.odb $(TOP_DIR)/groute/congestion.png $(TOP_DIR)/groute/routed
+top-flat: $(TOP_DIR)/flat/timing_SS.rpt $(TOP_DIR)/flat/timing_FF.rpt
 
 # Synthesis, with the tile and the SRAM as Liberty cells
 $(TOP_DIR)/synth.inputs: $(TOP_RTL) $(TOP_TILE_LIB) constraints/jec_top.sdc tools/synth.tcl $(TOP_SETUP)
@@ -56,29 +41,30 @@ $(TOP_NETLIST): $(TOP_DIR)/synth.inputs
 
 # Outline, tiles, SRAMs, fences, taps, pins, power grid and bumps
 $(TOP_DIR)/floorplan.inputs: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_SETUP) constraints/jec_top.sdc \
-  $(addprefix $(TOP_FLOW)/,floorplan.tcl pins.tcl pdn.tcl)
+  $(addprefix $(TOP_FLOW)/,floorplan.tcl pins.tcl pdn.tcl scan.tcl) flow/common/scan.tcl
 $(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/floorplan.inputs
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(TOP_LAYOUT)/floorplan NETLIST=$(TOP_NETLIST) \
 	  $(call LAYOUT,$(TOP_FLOW)/floorplan.tcl,$(@D)/floorplan.log) || (tail -20 $(@D)/floorplan.log; false)
-	grep -E '^(Floorplan|Fence|Bumps):' $(@D)/floorplan.log
+	grep -E '^(Floorplan|Fence|Bumps|Scan):' $(@D)/floorplan.log
 
 # Timing-driven global placement, and the constraint, macro and supply checks
 $(TOP_DIR)/global.inputs: $(TOP_DIR)/floorplan/floorplan.odb $(TOP_SETUP) constraints/jec_top.sdc \
-  $(TOP_FLOW)/place.tcl $(TOP_FLOW)/clock.tcl
+  $(TOP_FLOW)/place.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/scan.tcl
 $(TOP_DIR)/global/global.odb: $(TOP_DIR)/global.inputs
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(TOP_LAYOUT)/global FLOORPLAN_DB=$(TOP_DIR)/floorplan/floorplan.odb \
 	  $(call LAYOUT,$(TOP_FLOW)/place.tcl,$(@D)/global.log) || (tail -20 $(@D)/global.log; false)
-	grep -E '^Macros:' $(@D)/global.log
+	grep -E '^(Scan|Macros):' $(@D)/global.log
 
 # Repair, legalization, timing repair and timing at SS
 $(TOP_DIR)/place.inputs: $(TOP_DIR)/global/global.odb $(TOP_SETUP) constraints/jec_top.sdc \
-  $(TOP_FLOW)/detail.tcl $(TOP_FLOW)/clock.tcl flow/common/report.tcl
+  $(TOP_FLOW)/detail.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/scan.tcl flow/common/report.tcl
 $(TOP_DIR)/place/placed.odb: $(TOP_DIR)/place.inputs
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(TOP_LAYOUT)/place GLOBAL_DB=$(TOP_DIR)/global/global.odb \
 	  $(call LAYOUT,$(TOP_FLOW)/detail.tcl,$(@D)/place.log) || (tail -20 $(@D)/place.log; false)
+	grep -E '^Scan:' $(@D)/place.log
 	sed -n '/^Worst setup/,/^Worst hold/p' $(@D)/placed.rpt
 
 $(TOP_DIR)/report.inputs: $(TOP_DIR)/place/placed.odb $(TOP_SETUP) constraints/jec_top.sdc \
@@ -96,6 +82,47 @@ $(TOP_DIR)/shift/timing.rpt: $(TOP_DIR)/shift.inputs
 	$(TOP_LAYOUT)/shift PLACED_DB=$(TOP_DIR)/place/placed.odb SDC=constraints/jec_top_shift.sdc \
 	  $(call LAYOUT,flow/common/mode.tcl,$(@D)/shift.log) || (tail -20 $(@D)/shift.log; false)
 	head -2 $@
+
+# Global route on M2 to M7 over the tiles' abstracts, with the congestion by
+# region of the floor plan. The picture is drawn before the overflow fails
+# the target.
+$(TOP_DIR)/groute.inputs: $(TOP_DIR)/place/placed.odb $(TOP_SETUP) constraints/jec_top.sdc \
+  $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/clock.tcl
+$(TOP_DIR)/groute/groute.odb: $(TOP_DIR)/groute.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TOP_LAYOUT)/groute PLACED_DB=$(TOP_DIR)/place/placed.odb \
+	  $(call LAYOUT,$(TOP_FLOW)/groute.tcl,$(@D)/groute.log) || (tail -20 $(@D)/groute.log; false)
+	sed -n '/Final congestion report/,/^Total/p' $(@D)/groute.log
+	grep -E '^(Route|Timing):' $(@D)/groute.log
+
+$(TOP_DIR)/congestion.inputs: $(TOP_DIR)/groute/groute.odb $(TOP_FLOW)/congestion_image.tcl
+$(TOP_DIR)/groute/congestion.png: $(TOP_DIR)/congestion.inputs
+	$(TOP_VIEWS) DEF=$(TOP_DIR)/groute/groute.def GCELLS=$(TOP_DIR)/groute/gcells.csv IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit $(TOP_FLOW)/congestion_image.tcl > $(@D)/image.log 2>&1 || (tail $(@D)/image.log; false)
+	test -s $@
+
+$(TOP_DIR)/groute/routed: $(TOP_DIR)/groute/groute.odb $(TOP_DIR)/groute/congestion.png
+	grep -E '^Route: no overflow' $(@D)/groute.log > $@ || (cat $(@D)/congestion.rpt; false)
+
+# Flat timing of the placed top with the routed tiles' own netlists: the
+# top's wires estimated from placement and the tile's extracted, setup at SS
+# and hold at FF
+$(TOP_DIR)/flat.inputs: $(TOP_DIR)/place/placed.odb $(TILE_DIR)/repair/repaired.odb $(TILE_DIR)/abstract/jec_tile.v \
+  $(TOP_SETUP) $(TILE_CORNER_SETUP) $(TOP_FLOW)/parasitics.tcl $(TOP_FLOW)/clock.tcl $(TILE_FLOW)/clock.tcl \
+  scripts/flat_timing.tcl constraints/jec_top.sdc constraints/jec_tile.sdc
+$(TOP_DIR)/flat/jec_top.spef: $(TOP_DIR)/flat.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TOP_VIEWS) LEVEL_DIR=$(TOP_FLOW) DB=$(TOP_DIR)/place/placed.odb PARASITICS=-placement CLOCK_TREE_BUILT=0 SPEF=$@ \
+	  $(call LAYOUT,$(TOP_FLOW)/parasitics.tcl,$(@D)/top_spef.log) || (tail -20 $(@D)/top_spef.log; false)
+	LEVEL_DIR=$(TILE_FLOW) DB=$(TILE_DIR)/repair/repaired.odb PARASITICS=-extracted CLOCK_TREE_BUILT=1 \
+	  SPEF=$(@D)/jec_tile.spef $(call LAYOUT,$(TOP_FLOW)/parasitics.tcl,$(@D)/tile_spef.log) || (tail -20 $(@D)/tile_spef.log; false)
+$(TOP_DIR)/flat/jec_tile.spef: $(TOP_DIR)/flat/jec_top.spef
+
+$(TOP_DIR)/flat/timing_%.rpt: $(TOP_DIR)/flat/jec_top.spef $(TOP_DIR)/flat/jec_tile.spef
+	CORNER=$* TOP_NETLIST=$(TOP_DIR)/place/placed.v TOP_SPEF=$(TOP_DIR)/flat/jec_top.spef \
+	  TILE_NETLIST=$(TILE_DIR)/abstract/jec_tile.v TILE_SPEF=$(TOP_DIR)/flat/jec_tile.spef REPORT=$@ \
+	  $(call LAYOUT,scripts/flat_timing.tcl,$(@D)/timing_$*.log) || (tail -20 $(@D)/timing_$*.log; false)
+	sed -n '1,/^$$/p' $@
 
 # Static drop over the bump array, with the tile's power estimated
 $(TOP_DIR)/floorplan/bumps.csv: $(TOP_DIR)/floorplan/floorplan.odb

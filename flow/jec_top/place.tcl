@@ -13,6 +13,13 @@ set out_dir $::env(OUT_DIR)
 # their fences.
 global_placement -timing_driven -density $place_density
 
+# SCAN CHAINS AND ENABLE TREE
+source flow/jec_top/scan.tcl
+stitch_top_chains $core_chains $fabric_chain $scan_band_height $scan_output_buffer
+check_top_chains [concat $core_chains $fabric_chain] [concat [lrepeat [llength $core_chains] clk] hclk]
+build_enable_tree $scan_enable $enable_leaf_fanout $enable_fanout $enable_leaf_buffer $enable_buffer
+global_connect
+
 # CHECKS
 estimate_parasitics -placement
 check_constrained $out_dir/constraints.rpt

@@ -36,6 +36,11 @@ set dont_use_cells {
   DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_*
   DHL* DLL*
 }
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set port_buffer BUFx2_ASAP7_75t_L
@@ -48,7 +53,7 @@ set x_grid 0.432                ;# sites, M1, M3 and M5 tracks
 set y_grid 0.54                 ;# row pairs
 set west_band 45.0
 set band_channel 10.0
-set column_channel 10.0
+set column_channel 12.0
 set south_margin 10.0
 set north_margin 10.0
 set lower_channel 12.0
@@ -70,4 +75,4 @@ set min_clock_layer M4
 set tile_top_layer M5
 
 # PLACEMENT
-set place_density 0.55
+set place_density 0.50
