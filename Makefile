@@ -41,7 +41,7 @@ TILE_CORNER_SETUP := $(TILE_FLOW)/setup.tcl flow/common/corners.tcl flow/common/
   tools/tools.mk
 
 .PHONY: tile tile-synth tile-floorplan tile-global tile-place tile-shift tile-check tile-equiv-synth tile-equiv \
-  tile-cts tile-equiv-cts tile-groute tile-views
+  tile-cts tile-equiv-cts tile-groute tile-route tile-gds tile-views
 tile: tile-place tile-shift tile-check tile-equiv-synth tile-equiv
 tile-synth: $(TILE_NETLIST)
 tile-floorplan: $(TILE_DIR)/floorplan/floorplan.odb
@@ -55,6 +55,9 @@ tile-cts: $(TILE_DIR)/cts/cts.odb $(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/c
 tile-equiv-cts: $(TILE_DIR)/equiv_cts/passed
 tile-groute: $(TILE_DIR)/groute/groute.odb $(TILE_DIR)/groute/congestion.png \
   $(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/groute/timing_$(corner).rpt)
+tile-route: $(TILE_DIR)/repair/repaired.odb \
+  $(foreach stage,route repair,$(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/$(stage)/timing_$(corner).rpt))
+tile-gds: $(TILE_DIR)/gds/jec_tile.gds
 tile-views: $(TILE_DIR)/abstract/jec_tile.lef $(TILE_DIR)/abstract/jec_tile.v \
   $(foreach view,slow typical fast,$(TILE_DIR)/abstract/jec_tile_$(view).lib)
 
@@ -133,6 +136,41 @@ $(TILE_DIR)/groute/congestion.png: $(TILE_DIR)/congestion.inputs
 	  openroad -no_splash -gui -exit $(TILE_FLOW)/congestion_image.tcl > $(@D)/image.log 2>&1 || (tail $(@D)/image.log; false)
 	test -s $@
 
+# Fillers, detailed route on M2 to M5 and the route checks. Routing takes
+# eight threads.
+$(TILE_DIR)/route.inputs: $(TILE_DIR)/groute/groute.odb $(TILE_CORNER_SETUP) $(TILE_FLOW)/route.tcl tools/routing.tcl \
+  $(TILE_FLOW)/clock.tcl flow/common/layers.tcl flow/common/report.tcl constraints/jec_tile.sdc
+$(TILE_DIR)/route/routed.odb: TOOL_THREADS := 8
+$(TILE_DIR)/route/routed.odb: $(TILE_DIR)/route.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TILE_ENV) OUT_DIR=$(@D) GROUTE_DB=$(TILE_DIR)/groute/groute.odb \
+	  $(call LAYOUT,$(TILE_FLOW)/route.tcl,$(@D)/route.log) || (tail -20 $(@D)/route.log; false)
+	grep -E '^Route:' $(@D)/route.log
+	sed -n '/^Core:/,/^Worst hold/p' $(@D)/placed.rpt
+
+# Hold repair on extracted wires, then the fillers and the route checks again
+$(TILE_DIR)/repair.inputs: $(TILE_DIR)/route/routed.odb $(TILE_CORNER_SETUP) $(TILE_FLOW)/repair.tcl tools/routing.tcl \
+  $(TILE_FLOW)/clock.tcl flow/common/layers.tcl flow/common/report.tcl constraints/jec_tile.sdc
+$(TILE_DIR)/repair/repaired.odb: TOOL_THREADS := 8
+$(TILE_DIR)/repair/repaired.odb: $(TILE_DIR)/repair.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TILE_ENV) OUT_DIR=$(@D) ROUTED_DB=$(TILE_DIR)/route/routed.odb ROUTED_SPEF=$(TILE_DIR)/route/routed.spef \
+	  $(call LAYOUT,$(TILE_FLOW)/repair.tcl,$(@D)/repair.log) || (tail -20 $(@D)/repair.log; false)
+	grep -E '^(Repair|Route):' $(@D)/repair.log
+	sed -n '/^Core:/,/^Worst hold/p' $(@D)/placed.rpt
+$(TILE_DIR)/repair/repaired.def: $(TILE_DIR)/repair/repaired.odb
+
+# Layout stream: the routed DEF with the cells' own layouts, on the
+# platform's layer map
+$(TILE_DIR)/gds.inputs: $(TILE_DIR)/repair/repaired.def flow/common/stream.py
+$(TILE_DIR)/gds/jec_tile.gds: $(TILE_DIR)/gds.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	TOP=jec_tile DEF=$(TILE_DIR)/repair/repaired.def GDS=$@ TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+	  CELL_GDS="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  klayout -zz -r flow/common/stream.py > $(@D)/stream.log 2>&1 || (tail -20 $(@D)/stream.log; false)
+	grep -E '^Stream:' $(@D)/stream.log
+
 # Timing and the clock at each corner, in a session of its own
 $(TILE_DIR)/cts_timing.inputs: $(TILE_DIR)/cts/cts.odb $(TILE_CORNER_SETUP) $(TILE_FLOW)/timing.tcl $(TILE_FLOW)/clock.tcl \
   constraints/jec_tile.sdc
@@ -150,13 +188,29 @@ $(TILE_DIR)/groute/timing_%.rpt: $(TILE_DIR)/groute_timing.inputs
 	$(TILE_ENV) CORNER=$* DB=$(STAGE_DB) PARASITICS=$(PARASITICS) REPORT=$@ \
 	  $(call LAYOUT,$(TILE_FLOW)/timing.tcl,$(@D)/timing_$*.log) || (tail -20 $(@D)/timing_$*.log; false)
 	head -6 $@
+$(TILE_DIR)/route_timing.inputs: $(TILE_DIR)/route/routed.odb $(TILE_CORNER_SETUP) $(TILE_FLOW)/timing.tcl \
+  $(TILE_FLOW)/clock.tcl constraints/jec_tile.sdc
+$(TILE_DIR)/route/timing_%.rpt: STAGE_DB := $(TILE_DIR)/route/routed.odb
+$(TILE_DIR)/route/timing_%.rpt: PARASITICS := $(TILE_DIR)/route/routed.spef
+$(TILE_DIR)/route/timing_%.rpt: $(TILE_DIR)/route_timing.inputs
+	$(TILE_ENV) CORNER=$* DB=$(STAGE_DB) PARASITICS=$(PARASITICS) REPORT=$@ \
+	  $(call LAYOUT,$(TILE_FLOW)/timing.tcl,$(@D)/timing_$*.log) || (tail -20 $(@D)/timing_$*.log; false)
+	head -6 $@
+$(TILE_DIR)/repair_timing.inputs: $(TILE_DIR)/repair/repaired.odb $(TILE_CORNER_SETUP) $(TILE_FLOW)/timing.tcl \
+  $(TILE_FLOW)/clock.tcl constraints/jec_tile.sdc
+$(TILE_DIR)/repair/timing_%.rpt: STAGE_DB := $(TILE_DIR)/repair/repaired.odb
+$(TILE_DIR)/repair/timing_%.rpt: PARASITICS := $(TILE_DIR)/repair/repaired.spef
+$(TILE_DIR)/repair/timing_%.rpt: $(TILE_DIR)/repair_timing.inputs
+	$(TILE_ENV) CORNER=$* DB=$(STAGE_DB) PARASITICS=$(PARASITICS) REPORT=$@ \
+	  $(call LAYOUT,$(TILE_FLOW)/timing.tcl,$(@D)/timing_$*.log) || (tail -20 $(@D)/timing_$*.log; false)
+	head -6 $@
 
-# Views for the top: abstract and post-CTS netlist, then one timing model a
+# Views for the top: abstract and routed netlist, then one timing model a
 # corner from the constraints without their port drivers
-$(TILE_DIR)/abstract.inputs: $(TILE_DIR)/groute/groute.odb $(TILE_SETUP) $(TILE_FLOW)/abstract.tcl
+$(TILE_DIR)/abstract.inputs: $(TILE_DIR)/repair/repaired.odb $(TILE_SETUP) $(TILE_FLOW)/abstract.tcl
 $(TILE_DIR)/abstract/jec_tile.lef: $(TILE_DIR)/abstract.inputs
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(TILE_ENV) OUT_DIR=$(@D) ROUTED_DB=$(TILE_DIR)/groute/groute.odb \
+	$(TILE_ENV) OUT_DIR=$(@D) ROUTED_DB=$(TILE_DIR)/repair/repaired.odb \
 	  $(call LAYOUT,$(TILE_FLOW)/abstract.tcl,$(@D)/abstract.log) || (tail -20 $(@D)/abstract.log; false)
 	grep -E '^  (SIZE|PIN VDD|PIN VSS)' $@
 $(TILE_DIR)/abstract/jec_tile.v: $(TILE_DIR)/abstract/jec_tile.lef
@@ -168,10 +222,11 @@ $(TILE_DIR)/abstract/views.sdc: constraints/jec_tile.sdc $(TILE_DIR)/abstract/je
 VIEW_CORNER_slow := SS
 VIEW_CORNER_typical := TT
 VIEW_CORNER_fast := FF
-$(TILE_DIR)/model.inputs: $(TILE_DIR)/groute/groute.odb $(TILE_CORNER_SETUP) $(TILE_FLOW)/model.tcl $(TILE_FLOW)/clock.tcl \
+$(TILE_DIR)/model.inputs: $(TILE_DIR)/repair/repaired.odb $(TILE_CORNER_SETUP) $(TILE_FLOW)/model.tcl $(TILE_FLOW)/clock.tcl \
   flow/common/layers.tcl constraints/jec_tile.sdc
 $(TILE_DIR)/abstract/jec_tile_%.lib: $(TILE_DIR)/model.inputs $(TILE_DIR)/abstract/views.sdc
-	$(TILE_ENV) CORNER=$(VIEW_CORNER_$*) ROUTED_DB=$(TILE_DIR)/groute/groute.odb SDC=$(TILE_DIR)/abstract/views.sdc \
+	$(TILE_ENV) CORNER=$(VIEW_CORNER_$*) ROUTED_DB=$(TILE_DIR)/repair/repaired.odb SPEF=$(TILE_DIR)/repair/repaired.spef \
+	  SDC=$(TILE_DIR)/abstract/views.sdc \
 	  LIBRARY=jec_tile_$* LIBERTY=$@ $(call LAYOUT,$(TILE_FLOW)/model.tcl,$(@D)/model_$*.log) || (tail -20 $(@D)/model_$*.log; false)
 	grep -m1 'library (' $@
 

@@ -3,7 +3,8 @@ design = "designs/jec_tile.json"
 
 [files]
 synth = "build/jec_tile/synth/jec_tile.v"
-def = "build/jec_tile/place/placed.def"
+def = "build/jec_tile/repair/repaired.def"
+gds = "build/jec_tile/gds/jec_tile.gds"
 
 # MODES
 [[mode]]

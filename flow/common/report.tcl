@@ -10,6 +10,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master getType] eq "CORE_SPACER"} continue
   if {[$master getType] eq "CORE_WELLTAP"} {
     dict incr counts taps
     dict set areas taps [expr {[dict get $areas taps] + $area}]

@@ -11,7 +11,7 @@ read_checked_sdc $::env(SDC)
 source flow/common/settings.tcl
 source flow/common/layers.tcl
 source flow/jec_tile/clock.tcl
-estimate_parasitics -global_routing
+read_spef $::env(SPEF)
 
 # TIMING MODEL
 write_timing_model -library_name $::env(LIBRARY) -cell_name $design $::env(LIBERTY)

@@ -7,7 +7,11 @@ source flow/common/checks.tcl
 read_checked_sdc $sdc_file
 source flow/common/settings.tcl
 source flow/jec_tile/clock.tcl
-estimate_parasitics $::env(PARASITICS)
+if {[file extension $::env(PARASITICS)] eq ".spef"} {
+  read_spef $::env(PARASITICS)
+} else {
+  estimate_parasitics $::env(PARASITICS)
+}
 set report [open $::env(REPORT) w]
 
 # SLACK
