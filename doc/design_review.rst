@@ -22,8 +22,9 @@ OP-3     medium   "floor((v8 + v9) / 2)" read 0-based gave   the plan writes s[7
                   the 9th and 10th values (density 8,        ascending sort indexed from 0                case, bench ``spacing`` and
                   energy 128 against 7 and 137)                                                           ``vectors``
 OP-4     medium   a tile's root gate closed with its result  a valid flop's gate is enabled while the     bench ``single`` (one candidate,
-                  valid still set, repeating the result      valid is set, and half hubs and the output   idle, a new crossing), half hub
-                  and colliding on the hub bus               register take the tile due by the schedule   assertion of one valid per cycle
+                  valid still set, repeating the result      valid is set, and half hubs and the output   idle, a new crossing) and
+                  and colliding on the hub bus               register take the tile due by the schedule   ``spacing`` (results never repeat
+                                                                                                          or collide at the ports)
 OP-5     medium   back-to-back ensemble load got ERROR on    two staging buffers that alternate, ERROR    bench ``load_switch`` (whole
                   the first lane after lane 7                only when both are full                      ensemble back to back while idle)
 LM-1     high     gated flops never saw the synchronous      clock gate wrapper open during its domain's  four-state simulation after reset,

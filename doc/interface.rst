@@ -166,12 +166,12 @@ Ensemble load
 -------------
 
 The SRAMs hold two ensembles, 0 and 1, of 24 trees. A tree at TREE_DEPTH D is
-16 x (2^(D+1) - 1) bits, 1008 bits at D = 5. Node n (0 to 2^D - 2) is at tree
+16 x (2^(D+1) - 1) bits, 496 bits at D = 4. Node n (0 to 2^D - 2) is at tree
 bits [16n +: 16] as {feature[3:0], threshold[11:0]}, and leaf j (0 to 2^D - 1)
 is at bits [16(2^D - 1 + j) +: 16] as a signed value in quarter GeV. Lane l of
-the tree window holds tree bits [32l +: 32]. At D = 5 there are 32 lanes, and
-each group of eight (0 to 7, 8 to 15, 16 to 23, 24 to 31) is one 256-bit word,
-one for each of the four SRAMs. Bits 1008 to 1023 are stored and never read.
+the tree window holds tree bits [32l +: 32]. At D = 4 there are 16 lanes, and
+lanes 0 to 7 and 8 to 15 are two 256-bit words, one for each of the two SRAMs.
+Bits 496 to 511 are stored and never read.
 
 * The standby ensemble is the complement of CTRL.ACTIVE. Only it can be
   written.

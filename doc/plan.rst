@@ -16,20 +16,29 @@ Tree depth
 
 The tree depth sets the tile's size, and the specification accepts 3 to 5 after
 trial synthesis with the throughput unchanged. We synthesized the tile at SS
-for each depth and took the depth nearest the planned 20,000 cells.
+for each depth, took the depth nearest the planned 20,000 cells first, and
+then held it to the top's global route, which review finding BU-1 names as
+the test of the stream trunks.
 
-===== ============= ===== ============ ==============
-Depth Tree bits     SRAMs Tile cells   Tile flops
-===== ============= ===== ============ ==============
-3     240           1     6,940        1,074
-4     496           2     8,168        1,338
-5     1008          4     12,525       1,866
-===== ============= ===== ============ ==============
+===== ========= ===== ========== ========== ===================================
+Depth Tree bits SRAMs Tile cells Tile flops Top global route overflow (gcells)
+===== ========= ===== ========== ========== ===================================
+3     240       1     6,940      1,074      not run
+4     496       2     8,040      1,338      about 330
+5     1008      4     11,531     1,866      95,060
+===== ========= ===== ========== ========== ===================================
 
-Depth 5 is 7,500 cells (37%) short of the plan's 20,000, and no depth comes
-near it. The function needs no more: every node shares the one feature
-register, the median network is pruned to the two middle values, and datapath
-registers that a valid qualifies carry no reset. Nothing is added to reach the
+Depth 5 came nearest the cell estimate but its 1008-bit trunks and 1,334-pin
+tiles left the top's global route 95,060 gcells over capacity after three
+floorplan changes (wider column channels, larger hub fences, placed
+isolation gates), mostly vertical wiring over the tiles beside the row
+channels. On the same floorplan depth 4 left about 330. Depth 4 is therefore
+set, which is also the plan's depth and the specification's two SRAMs.
+
+No depth comes near the planned 20,000 cells: depth 4 is 8,040, 60% short.
+The function needs no more: every node shares the one feature register, the
+median network is pruned to the two middle values, and datapath registers
+that a valid qualifies carry no reset. Nothing is added to reach the
 estimate. The floorplan is sized from the synthesized area instead, and the
 counts are kept in the run table.
 
@@ -142,7 +151,7 @@ cand_energy     in    250       as the top's port
 cand_overflow   in    25        as the top's port
 cand_veto       in    9         as the top's port
 cand_position   in    9         as the top's port
-tree_stream     in    1008      nodes of tree t + 1 with leaves of tree t
+tree_stream     in    496       nodes of tree t + 1 with leaves of tree t
 res_valid       out   1         result, cycle 33 register
 res_data        out   25        {mark, tau, position, energy}
 =============== ===== ========= ==============================================
@@ -191,8 +200,8 @@ Tree stream and rotation
 The two ensembles sit side by side in fakeram7_64x256 macros behind
 jec_tree_ram. Macro m holds tree bits [256m +: 256] of every tree at address
 {ensemble, tree[4:0]}, so one read of all macros gives one tree. Depths 3, 4 and
-5 need one, two and four macros. Depth 5 is set (see Tree depth), so the block
-holds four macros and the stream is 1008 bits wide.
+5 need one, two and four macros. Depth 4 is set (see Tree depth), so the block
+holds two macros and the stream is 496 bits wide.
 
 The rotation reads one tree per cycle, tree index 0 to 23 in turn, from the
 ensemble in use. A read of an SRAM at edge r is registered at r + 1 in the
@@ -215,7 +224,7 @@ the stream. Each trunk has one set of isolation gates just past group 0's tap,
 which hold the rest of the trunk at 0 while groups 1 to 3 are idle, so at
 quarter load only group 0's half hubs and the short trunk to them toggle. More
 isolation points would save power only at loads between quarter and full,
-which are not specified, and would cost 1008 gates each.
+which are not specified, and would cost 496 gates each.
 
 Results
 -------

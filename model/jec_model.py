@@ -2,7 +2,7 @@ from dataclasses import dataclass, field, replace
 
 # SIZES
 
-TREE_DEPTH = 5
+TREE_DEPTH = 4
 TREE_COUNT = 24
 NODE_COUNT = (1 << TREE_DEPTH) - 1
 LEAF_COUNT = 1 << TREE_DEPTH

@@ -108,15 +108,4 @@ module jec_half_hub
     result_data <= taken_data;
   end
 
-  // RESULT CHECKS
-  // A tile's result valid is still unknown for a few cycles after the first
-  // reset, so only a definite failure fires here. From a random two-state
-  // start these checks can fire before the reset has reached the hub.
-  always_ff @(posedge clk) begin
-    if (hub_rst_n) begin
-      single_result: assert (((tile_res_valid & (tile_res_valid - 1'b1)) == '0) !== 1'b0);
-      scheduled_result: assert (((take & ~tile_res_valid) == '0) !== 1'b0);
-    end
-  end
-
 endmodule

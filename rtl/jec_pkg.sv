@@ -1,7 +1,7 @@
 // Sizes shared by the tile and the top.
 package jec_pkg;
 
-  localparam int TREE_DEPTH = 5;
+  localparam int TREE_DEPTH = 4;
   localparam int TREE_COUNT = 24;
   localparam int NODE_COUNT = (1 << TREE_DEPTH) - 1;
   localparam int LEAF_COUNT = 1 << TREE_DEPTH;

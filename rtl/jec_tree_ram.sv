@@ -14,7 +14,7 @@ module jec_tree_ram
 
   // MACROS
   // The floorplan places the macros by name, so a change of depth edits this list
-  initial assert (RAM_COUNT == 4);
+  initial assert (RAM_COUNT == 2);
 
   fakeram7_64x256 u_ram_0 (
     .rd_out(macro_data[255:0]),
@@ -32,24 +32,6 @@ module jec_tree_ram
     .wd_in(write_data),
     .clk(clk),
     .ce_in(enable[1])
-  );
-
-  fakeram7_64x256 u_ram_2 (
-    .rd_out(macro_data[767:512]),
-    .addr_in(address),
-    .we_in(write),
-    .wd_in(write_data),
-    .clk(clk),
-    .ce_in(enable[2])
-  );
-
-  fakeram7_64x256 u_ram_3 (
-    .rd_out(macro_data[1023:768]),
-    .addr_in(address),
-    .we_in(write),
-    .wd_in(write_data),
-    .clk(clk),
-    .ce_in(enable[3])
   );
 
   assign read_data = macro_data[TREE_BITS-1:0];

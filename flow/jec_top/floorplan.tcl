@@ -110,11 +110,12 @@ swap_scan_flops $scan_twins $scan_enable
 # HALF HUB FENCES
 # Each half hub stays in its row channel beside the tiles that it feeds, and
 # the output stage at the east end of the upper channel, next to the result
-# pins. At depth 5 a half hub's registers alone fill over two thirds of its
-# stretch of channel, so each fence also takes the near half of the
-# column channels on either side, along the whole height of the tiles above
-# and below the row channel. Shorter stubs crowd the channel and its pin
-# fields, and the wires that the router then takes over the tiles. The fences
+# pins. Each fence also takes the near half of the column channels on either
+# side, along the whole height of the tiles above and below the row channel,
+# for the hub registers, the trunk isolation gates and their repeaters. At
+# depth 4 shorter stubs crowd the row channels and their pin fields: stubs of
+# three quarters and of a quarter of a tile left 833 and 3,100 gcells of
+# overflow at global route, against 275 with whole ones. The fences
 # must not overlap, so the upper hub of group 2 leaves the last stretch of its
 # channel to the output stage. They are inclusive, so repeaters and clock
 # buffers can still use the channels.
