@@ -319,3 +319,82 @@ crosses a boundary.
 The core reset is timed as a candidate input and fans out to the input stage
 within its first cycle. It then follows the candidate's registers, so no
 reset path spans more than one stage.
+
+Floorplan
+---------
+
+The floorplan follows the data flow: candidates enter on the west edge, the
+stream leaves the SRAMs in the west band and runs east along two row
+channels, and results leave at the notch. Every size below is derived in
+the flow scripts from the synthesized tile, so a change of depth or tile area
+moves the outline with it.
+
+Tile
+~~~~
+
+* The core area is the synthesized cell area over 58%: 1,139.7 um2 at depth 4
+  gives a core of 44.388 x 44.280 um (822 sites by 164 rows, 57.99%), and with
+  a margin of 1.08 um on each side the tile is 46.548 x 46.440 um.
+* All 822 signal pins sit on the north edge, on M3 and M5, at most on every
+  second track: the candidate bus from the west, then the stream, clock, reset
+  and scan at the middle, the rest of the stream, and the results. Each bus is
+  in bit order.
+* The tile routes on M1 to M5. Its grid is M1 and M2 rails with M5 straps
+  0.12 um wide at a 5.4 um pitch, which are also its VDD and VSS pins. The
+  M5 pitch was halved from 10.8 um after the first sign-off read 0.68% of
+  static drop against the tile's 0.5% share.
+
+Top
+~~~
+
+* Columns are 46.548 um tiles at a pitch of 58.32 um (channels of 11.772 um),
+  starting 54.864 um from the west edge behind a 45 um west band. Rows are at
+  y = 10.26, 68.58, 125.28 and 183.60 um, so the row channels are 11.88 um
+  (lower), 10.26 um (middle) and 11.88 um (upper). Every channel is under the
+  12 um limit.
+* The die is an L of 373.680 x 239.760 um with the notch from x = 224.208 um
+  (0.6 W) and y = 119.880 um (0.5 H). The notch's west edge lies inside the
+  channel between columns 2 and 3 (218.052 to 229.824 um) and its south edge
+  inside the middle channel (115.02 to 125.28 um), as review finding BU-3
+  asks. W follows from putting the notch edge in the middle of that channel,
+  H from the rows and 10 um margins.
+* Tiles 4g to 4g + 3 of groups 0 to 2 stand in column g, rows 0 to 3. Tiles 12
+  and 13 are in row 0 and tiles 14 and 15 in row 1 of columns 3 and 4. Rows 0
+  and 2 are upright and rows 1 and 3 mirrored, so every tile's pins face the
+  lower or the upper row channel.
+* The two SRAMs are mirrored so that their pins face east, stacked at mid
+  height in the west band (x = 10.8 um, y = 73.104 and 119.904 um), with the
+  stream register between their pins and the tiles. The candidate pins are on
+  the west edge, clocks, resets, scan and AHB-Lite on the south edge, and the
+  results on the notch's east-facing edge beside the output stage.
+* Each half hub is fenced in its row channel beside its tiles, with stubs in
+  the near halves of the column channels on either side. The output stage is
+  fenced at the east end of the upper channel. Channel fill is 19.9% (lower)
+  and 27.4% (upper) at placement, against 58%.
+* The top routes signals on M2 to M7. The trunks run east-west on M6 over the
+  tile rows beside each row channel, and M8 and M9 carry only power.
+
+Power grid
+~~~~~~~~~~
+
+The top's grid has M5 straps of 0.12 um at 5.4 um, M6 straps of 0.288 um at
+5.4 um, M7 straps of 0.544 um at 10.8 um over tiles, channels and bands,
+connected to each tile's M5 pins and across the SRAMs' M4 pins, under an M8
+and M9 mesh of 1.6 um straps at 10.8 um. The block is fed from a bump array of
+16 um pads at a 40 um pitch for each rail, the VSS array offset by half a
+pitch diagonally, which gives 42 pads for each rail and feed points on M9
+under each pad. Sign-off feeds the grid only at those points. The 2% static
+drop is shared as 0.5% inside a tile and 1.5% at the top, each SRAM counted at
+5 mW.
+
+Power
+-----
+
+Power is standard-cell power at TT from three bench runs of 20 crossings:
+full load (sixteen candidates a crossing), quarter load (four, always tiles 0
+to 3) and idle (no candidates, rotation stopped). The targets are idle at most
+16% and quarter load at most 45% of full load. The stream is the largest
+load-independent term, so each half hub loads it only while its group needs
+it, the trunks are isolated past group 0, and every tile gates its clock root
+and stages. The SRAMs have only a typical view, so any figure that includes
+them is an estimate.
