@@ -3,15 +3,21 @@ Runs
 
 One row for each run that decided something. Slack is at SS (setup) and at
 the corner named (hold), with 5% OCV and 28 ps of setup uncertainty. Area is
-the standard-cell area and the utilization of the core. The record of each
-run gives its reports and what it left unchecked.
+the standard-cell area and the utilization of the core. Figures marked (so)
+are from the sign-off command, (pl) from placement where the row's stage gave
+none; the rest are the flow's own reports. The record of each run gives its
+reports and what it left unchecked.
 
-===== ======== ========================== ======= ======= ============ ========= ===== =================== ========
-Run   Level    Stage reached              WNS ps  TNS ps  Hold ps      Overflow  DRC   Area                Commit
-===== ======== ========================== ======= ======= ============ ========= ===== =================== ========
-r01   tile     trial synthesis, depth 3-5 -63     n/a     n/a          n/a       n/a   12,525 cells at 5   86e579a
-r02   tile     placement, scan, depth 5   +22.5   0       +10.4 (SS)   n/a       n/a   1,947 um2, 70.0%    572c7fd
-r03   tile     clock tree                 +24.3   0       +4.5 (FF)    n/a       n/a   2,078 um2, 74.7%    92067a4
-r03   tile     global route               +5.7    0       +4.8 (FF)    0         n/a   2,078 um2, 74.7%    92067a4
-r04   top      placement, tile views      +72.5   0       +4.4 (SS)    n/a       n/a   channels 26%, 33%   92067a4
-===== ======== ========================== ======= ======= ============ ========= ===== =================== ========
+=== ===== ========================== ========== ====== ============= ======== === ================= =======
+Run Level Stage reached              WNS ps     TNS ps Hold ps       Overflow DRC Area              Commit
+=== ===== ========================== ========== ====== ============= ======== === ================= =======
+r01 tile  trial synthesis, depth 3-5 -63        n/a    n/a           n/a      n/a 12,525 cells at 5 86e579a
+r02 tile  placement, scan, depth 5   +22.5      0      +10.4 (SS)    n/a      n/a 1,947 um2, 70.0%  572c7fd
+r03 tile  clock tree, depth 5        +24.3      0      +4.5 (FF)     n/a      n/a 2,078 um2, 74.7%  92067a4
+r03 tile  global route, depth 5      +5.7       0      +4.8 (FF)     0        n/a 2,078 um2, 74.7%  92067a4
+r04 top   placement, tile views, d5  +72.5      0      +4.4 (SS)     n/a      n/a channels 26%, 33% 92067a4
+r10 tile  routed, hold repaired, d5  +27.4 (so) 0      +6.1 (FF, so) 0        0   2,090 um2, 75.1%  4534379
+r05 top   global route, scan, d5     +72.3 (pl) 0      +15.7 (SS)    95,060   n/a 416.9 x 274.3 um  5ac37cd
+r06 top   global route, depth 4      -113.4     -415   +19.1 (SS)    275      n/a 373.7 x 239.8 um  3f89fdb
+r06 tile  routed, hold repaired, d4  +19.8      0      +6.4 (SS)     0        0   1,439 um2, 73.8%  3f89fdb
+=== ===== ========================== ========== ====== ============= ======== === ================= =======

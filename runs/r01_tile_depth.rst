@@ -23,3 +23,6 @@ short in balanced mode, so TREE_DEPTH is set to 5, with four SRAMs and a
 1008-bit stream. Nothing was added to move the count.
 
 Not checked in this run: scan flops, placement, clock tree and equivalence.
+
+The top's global route later showed that depth 5 does not fit the channels,
+and the depth was set to 4 (r06).
