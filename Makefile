@@ -262,3 +262,9 @@ include flow/jec_top/jec_top.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# PICTURES FOR THE README AND RUN RECORDS
+.PHONY: pictures
+pictures: $(TOP_DIR)/image/placed.png $(TILE_DIR)/image/placed.png
+	python3 scripts/small_picture.py $(TOP_DIR)/image/placed.png runs/jec_top_placed.png --width 640
+	python3 scripts/small_picture.py $(TILE_DIR)/image/placed.png runs/jec_tile_placed.png --width 320
