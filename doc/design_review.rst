@@ -45,8 +45,10 @@ LM-5     medium   a swap after lane 7 of tree 23 applied     a commit's target i
                   ensemble                                   pending gets ERROR, and the core applies a   together in each order)
                                                              pending change no later than any commit
 BU-1     high     buses crossed a tile on M7 and did not     trunks and half hubs in the channels         top global route without overflow
-                  fit at depth 5                             between rows 0 and 1 and rows 2 and 3,       at the chosen depth, top floorplan
-                                                             rows 1 and 3 mirrored                        check (pin sides, orientation)
+                  fit at depth 5                             between rows 0 and 1 and rows 2 and 3,       at the chosen depth (``make
+                                                             rows 1 and 3 mirrored, and depth 4 set       top-groute``, still open: 275
+                                                             after depth 5 overflowed by 95,060 gcells    gcells at depth 4), top floorplan
+                                                                                                          check (pin sides, orientation)
 BU-2     medium   the middle channel needed 59% fill for     no spine stage, hubs in the row channels,    channel fill from the placed top
                   a spine stage, three hubs and the output   channel fill at most 58%                     (top floorplan check)
                   register
