@@ -60,6 +60,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
+# The tile is hardened on its own and placed sixteen times.
+[[macro]]
+name = "jec_tile"
+lef = "build/jec_tile/abstract/jec_tile.lef"
+gds = "build/jec_tile/gds/jec_tile.gds"
+lib = { slow = "build/jec_tile/abstract/jec_tile_slow.lib", typical = "build/jec_tile/abstract/jec_tile_typical.lib", fast = "build/jec_tile/abstract/jec_tile_fast.lib" }
+
 [power]
 workload = "test=workload"
 from_ns = "power_from_ns"
