@@ -78,7 +78,8 @@
   "spec": "doc/plan.rst",
   "model": "model/jec_model.py",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "jec_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -44,7 +44,7 @@ step tile-equivalence make tile-equiv
 step tile-early signoff_step tile-early signoff/jec_tile.toml --early build/jec_tile/place/placed.def
 
 # TOP FLOW TO PLACEMENT
-step top-flow make top-place tile-gds
+step top-flow make tile-views tile-gds top-place
 step top-early signoff_step top-early signoff/jec_top.toml --early build/jec_top/place/placed.def
 
 echo "failed steps: ${failures[*]:-none}"
