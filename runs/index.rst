@@ -20,4 +20,5 @@ r10 tile  routed, hold repaired, d5  +27.4 (so) 0      +6.1 (FF, so) 0        0 
 r05 top   global route, scan, d5     +72.3 (pl) 0      +15.7 (SS)    95,060   n/a 416.9 x 274.3 um  5ac37cd
 r06 top   global route, depth 4      -113.4     -415   +19.1 (SS)    275      n/a 373.7 x 239.8 um  3f89fdb
 r06 tile  routed, hold repaired, d4  +19.8      0      +6.4 (SS)     0        0   1,439 um2, 73.8%  3f89fdb
+r11 tile  SIGNOFF PASS, depth 4      +27.8 (so) 0      +8.4 (FF, so) 0        0   1,439 um2, 73.8%  1fa041b
 === ===== ========================== ========== ====== ============= ======== === ================= =======

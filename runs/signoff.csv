@@ -1,0 +1,19 @@
+name,figure,value
+jec_tile,bench_crossing_cycles,26.48
+jec_tile,bench_latency_cycles,35
+jec_tile,bench_latency_spread_cycles,0
+jec_tile,bench_power_from_ns,2106.9
+jec_tile,bench_power_to_ns,2605.63
+jec_tile,bench_results_per_crossing,16
+jec_tile,cell_area_um2,1438.59
+jec_tile,core_area_um2,1965.5
+jec_tile,die_area_um2,2161.69
+jec_tile,excepted_endpoints,0
+jec_tile,exceptions,1
+jec_tile,hold_slack_ns,0.008392
+jec_tile,period_ns,0.941
+jec_tile,power_mw,2.77546
+jec_tile,setup_slack_ns,0.027777
+jec_tile,synth_cells,8040
+jec_tile,timed_endpoints,6780
+jec_tile,wire_length_um,50347.1
