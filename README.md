@@ -18,15 +18,16 @@ by `make pictures` (scripts/small_picture.py) from the placed database.
 
 ## Targets
 
-The design is **not signed off**. Both levels are placed at the real clock;
-the tile is also routed, and the top's global route still overflows.
-Figures come from commit `3f89fdb` and name the run that made them
-(records in runs/); "so" marks a figure of the sign-off command.
+The design is **not signed off**. The tile partition `jec_tile` is signed off
+(SIGNOFF PASS, run r11). The top `jec_top` is placed at the real clock, but its
+global route still overflows, so it has no routed database and no whole
+sign-off run. Figures come from commit `1fa041b` and name the run that made
+them (records in runs/); "so" marks a figure of the sign-off command.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS | 0.941 ns | tile +19.8 ps routed and repaired; top +63.3 ps placed, -113.4 ps at global route | r06 | open |
-| Hold, also at FF | 8 ps uncertainty | tile +6.4 ps (SS) routed; top +19.4 ps (SS) placed; FF at depth 4 not yet run | r06 | open |
+| Core clock at SS | 0.941 ns | tile +27.8 ps (so); top +63.3 ps placed, -113.4 ps at global route | r11, r06 | tile met, top open |
+| Hold, also at FF | 8 ps uncertainty | tile +8.4 ps at FF (so); top +19.4 ps at SS placed | r11, r06 | tile met, top open |
 | Setup uncertainty and 5% OCV | 28 ps | in every SDC and report | | in place |
 | Candidate input delay | 0.376 ns | in the SDC, met at placement | r06 | open |
 | Result output delay | 0.329 ns | in the SDC, met at placement | r06 | open |
@@ -40,28 +41,30 @@ Figures come from commit `3f89fdb` and name the run that made them
 | Flops behind clock gates | at least 90% | every tile flop; top 98.75% after synthesis at depth 5 | r02, r04 | met |
 | Idle power | at most 16% of full load | not measured | | open |
 | Quarter-load power | at most 45% of full load | not measured | | open |
-| Static IR drop | 2% per rail (tile 0.5%, top 1.5%) | tile 0.31% (so, depth 5); top below 1% by the flow's estimate at depth 5 | r10, r05 | open |
+| Static IR drop | 2% per rail (tile 0.5%, top 1.5%) | tile 0.46% (so); top below 1% by the flow's estimate at depth 5 (SRAMs at 5 mW, an estimate) | r11, r05 | tile met, top open |
 | Tile size | planned 20,000 cells | 8,040 at depth 4, nearest depth whose top routes | r06 | recorded |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the reference model, the RTL of both levels,
 the testbench with all twelve runs passing and the mutant checks passing at
-both levels, the tile flow to a routed, repaired tile with its GDS and views,
-and the top flow to placement with scan, at the real clock.
+both levels, and the tile partition, signed off at depth 4 with 100% line and
+branch coverage (r11). The top flow reaches placement with scan at the real
+clock, and CI holds both levels to their constraints and floorplan there.
 
 Open:
 
 * Review finding BU-1: the top's global route leaves 275 gcells over
   capacity at depth 4 (95,060 at depth 5), around the middle channel where it
-  meets the column channels beside columns 1 and 2. Detailed routing of the
-  top has not been started.
-* The whole sign-off run of both levels at depth 4. The tile's last whole run
-  was at depth 5 (r10); its gatesim failure came from the half hub
-  assertions, which are removed, and is still listed in signoff/pending
-  until a run shows it gone.
-* The power ratios, the top's IR drop, coverage, gate-level scan shift and
-  four-state simulation, and flat timing after routing.
+  meets the column channels beside columns 1 and 2, and its global-route
+  timing is -113.4 ps before repair. Detailed routing, GDS and the whole
+  sign-off of the top have not been run, so the top's timing at FF, its IR
+  drop and its power are not measured.
+* The power ratios (idle and quarter load against full load) on the flat
+  netlist, the gate-level scan shift through every chain, the four-state
+  check of the control outputs after reset, and flat timing after routing.
+  Scripts for these are being written and are not yet part of make.
+* The tile is 8,040 cells against the planned 20,000 (r01, r06).
 
 ## Building and testing
 
