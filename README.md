@@ -63,7 +63,7 @@ Open:
 * The power ratios (idle and quarter load against full load) on the flat
   netlist, the gate-level scan shift through every chain, the four-state
   check of the control outputs after reset, and flat timing after routing.
-  Scripts for these are being written and are not yet part of make.
+  No project script for these is part of make yet.
 * The tile is 8,040 cells against the planned 20,000 (r01, r06).
 
 ## Building and testing
