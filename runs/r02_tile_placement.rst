@@ -22,7 +22,7 @@ through the largest-neighbour compare tree to the f4 feature register, about
 24 cells. The next is the last median layer into the density register.
 
 At depth 5 the 1,334 signal pins fill the 53 um north edge, so the flow puts
-pins on every M3 and M5 track there. eqcheck proved the synthesized and the
+pins on every M3 and M5 track there. The equivalence check proved the synthesized and the
 placed netlists equal to the RTL.
 
 Not checked here: clock tree, routing, extraction, and the signoff command.
