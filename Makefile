@@ -257,6 +257,7 @@ $(TILE_DIR)/equiv_%/passed: $(TILE_DIR)/equiv_%.inputs
 	cat $@
 
 include flow/jec_top/jec_top.mk
+include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

@@ -1,0 +1,87 @@
+include tools/checks.mk
+
+CHECKS_DIR := $(BUILD)/checks
+
+# STAGES
+# Each check reads the latest stage that a level has reached. The flows are
+# not run from here, so a stage that is missing or stale is not rebuilt.
+TILE_STAGES := repair/repaired route/routed groute/groute cts/cts place/placed
+TOP_STAGES := route/routed groute/groute place/placed
+CHECK_TILE_STAGE := $(firstword $(foreach stage,$(TILE_STAGES),$(if $(wildcard $(TILE_DIR)/$(stage).v),$(stage))))
+CHECK_TOP_STAGE := $(firstword $(foreach stage,$(TOP_STAGES),$(if $(wildcard $(TOP_DIR)/$(stage).v),$(stage))))
+CHECK_TILE_NETLIST ?= $(TILE_DIR)/$(CHECK_TILE_STAGE).v
+CHECK_TILE_DEF ?= $(TILE_DIR)/$(CHECK_TILE_STAGE).def
+CHECK_TOP_NETLIST ?= $(TOP_DIR)/$(CHECK_TOP_STAGE).v
+CHECK_TOP_DEF ?= $(TOP_DIR)/$(CHECK_TOP_STAGE).def
+
+# The tile's wires come from its routed SPEF. The top's are estimated from
+# its placement until it is routed.
+POWER_TILE_SPEF ?= $(firstword $(wildcard $(TILE_DIR)/repair/repaired.spef $(TILE_DIR)/route/routed.spef))
+POWER_TOP_DB ?= $(TOP_DIR)/$(CHECK_TOP_STAGE).odb
+POWER_TOP_PARASITICS ?= -placement
+POWER_RUNS := workload quarter idle
+
+# Cell functions are the same at every corner.
+CHECK_LIBS := $(foreach vt,LVT RVT SLVT,\
+  $(wildcard $(foreach group,INVBUF SIMPLE AO OA,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib.gz)) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+CHECK_CELLS := $(CHECKS_DIR)/cells/cells.v
+
+.PHONY: checks check-xprop check-scan check-power check-targets
+checks: check-xprop check-scan check-power check-targets
+
+$(CHECK_CELLS): scripts/cell_models.py
+	mkdir -p $(@D)
+	python3 scripts/cell_models.py --out $@ $(CHECK_LIBS) > $(@D)/cells.log || (cat $(@D)/cells.log; false)
+
+# UNKNOWN OUTPUTS AFTER RESET
+check-xprop:
+	mkdir -p $(CHECKS_DIR)/xprop
+	SIMULATOR="$(CHECK_SIM)" python3 scripts/check_xprop.py --out $(CHECKS_DIR)/xprop \
+	  --top-list tb/jec_top_tb.f --tile-files $(TILE_RTL) models/ICGx1_ASAP7_75t_R.sv \
+	  | tee $(CHECKS_DIR)/xprop/report.txt
+
+# SCAN SHIFT
+check-scan: $(CHECK_CELLS)
+	mkdir -p $(CHECKS_DIR)/scan
+	python3 scripts/check_scan.py --level tile --netlist $(CHECK_TILE_NETLIST) --models $(CHECK_CELLS) \
+	  --chains 1 --held rst_n=1 --out $(CHECKS_DIR)/scan/tile | tee $(CHECKS_DIR)/scan/tile.txt
+	python3 scripts/check_scan.py --level top --netlist $(CHECK_TOP_NETLIST) --tile-netlist $(CHECK_TILE_NETLIST) \
+	  --models $(CHECK_CELLS) models/fakeram7_64x256.sv --chains 24 --clocks clk hclk --held rst_n=1 hresetn=1 \
+	  --out $(CHECKS_DIR)/scan/top | tee $(CHECKS_DIR)/scan/top.txt
+
+# POWER
+check-power: $(CHECK_CELLS)
+	test -n "$(POWER_TILE_SPEF)" || (echo "FAIL the tile has no routed SPEF"; false)
+	mkdir -p $(CHECKS_DIR)/power
+	$(TOP_VIEWS) LEVEL_DIR=$(TOP_FLOW) DB=$(POWER_TOP_DB) PARASITICS=$(POWER_TOP_PARASITICS) CLOCK_TREE_BUILT=0 \
+	  SPEF=$(CHECKS_DIR)/power/jec_top.spef $(call LAYOUT,$(TOP_FLOW)/parasitics.tcl,$(CHECKS_DIR)/power/top_spef.log) \
+	  || (tail -20 $(CHECKS_DIR)/power/top_spef.log; false)
+	SIMULATOR="$(CHECK_SIM)" python3 scripts/power_activity.py --netlists $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) \
+	  --models $(CHECK_CELLS) models/fakeram7_64x256.sv --bench-list tb/jec_top_tb.f \
+	  --runs $(POWER_RUNS) --out $(CHECKS_DIR)/power/activity | tee $(CHECKS_DIR)/power/activity.txt
+	for run in $(POWER_RUNS); do \
+	  TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_SPEF=$(POWER_TILE_SPEF) \
+	    TOP_SPEF=$(CHECKS_DIR)/power/jec_top.spef VCD=$(CHECKS_DIR)/power/activity/$$run.vcd \
+	    REPORT=$(CHECKS_DIR)/power/$$run.json \
+	    $(call LAYOUT,scripts/power.tcl,$(CHECKS_DIR)/power/$$run.log) || tail -20 $(CHECKS_DIR)/power/$$run.log; \
+	done
+	python3 scripts/check_power.py --dir $(CHECKS_DIR)/power --runs $(POWER_RUNS) \
+	  --parasitics "tile $(POWER_TILE_SPEF), top estimated by $(POWER_TOP_PARASITICS) from $(POWER_TOP_DB)" \
+	  | tee $(CHECKS_DIR)/power/report.txt
+
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+# The floor plan checks of both levels run again on the current layouts,
+# into this folder, and their reports give utilization and channels.
+check-targets:
+	mkdir -p $(CHECKS_DIR)/targets
+	$(TILE_ENV) DEF=$(TILE_DIR)/place/placed.def NETLIST=$(TILE_NETLIST) REPORT=$(CHECKS_DIR)/targets/tile_floorplan.rpt \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS_DIR)/targets/tile_floorplan.log 2>&1 || true
+	python3 scripts/check_top_floorplan.py --def $(TOP_DIR)/place/placed.def --lef $(TOP_CELL_LEFS) $(TOP_TILE_LEF) \
+	  > $(CHECKS_DIR)/targets/top_floorplan.rpt || true
+	$(CHECK_SIM) -f tb/jec_top_tb.f --top jec_top_tb +test=workload +period_ns=0.941 \
+	  > $(CHECKS_DIR)/targets/workload.log 2>&1 || true
+	python3 scripts/check_targets.py --tile-floorplan $(CHECKS_DIR)/targets/tile_floorplan.rpt \
+	  --top-floorplan $(CHECKS_DIR)/targets/top_floorplan.rpt --tile-def $(CHECK_TILE_DEF) --top-def $(CHECK_TOP_DEF) \
+	  --tile-netlist $(CHECK_TILE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
+	  --bench-log $(CHECKS_DIR)/targets/workload.log | tee $(CHECKS_DIR)/targets/report.txt
