@@ -39,8 +39,8 @@ them (records in runs/); "so" marks a figure of the sign-off command.
 | Throughput | 16 candidates per crossing of 26.6 cycles | 16 per crossing at 26.48 cycles | bench workload | met in RTL simulation |
 | SLVT share | at most 35% of cells | top 0.1% placed; tile 1.1% at depth 5 | r06, r03 | met at placement |
 | Flops behind clock gates | at least 90% | every tile flop; top 98.75% after synthesis at depth 5 | r02, r04 | met |
-| Idle power | at most 16% of full load | not measured | | open |
-| Quarter-load power | at most 45% of full load | not measured | | open |
+| Idle power | at most 16% of full load | 0.85% (`make check-power`; top clocks ideal, top wires estimated, so optimistic) | check-power | open until the top is routed |
+| Quarter-load power | at most 45% of full load | 30.4% (35.2% with the SRAMs at their typical-only figures, an estimate) | check-power | open until the top is routed |
 | Static IR drop | 2% per rail (tile 0.5%, top 1.5%) | tile 0.46% (so); top below 1% by the flow's estimate at depth 5 (SRAMs at 5 mW, an estimate) | r11, r05 | tile met, top open |
 | Tile size | planned 20,000 cells | 8,040 at depth 4, nearest depth whose top routes | r06 | recorded |
 
@@ -60,10 +60,12 @@ Open:
   timing is -113.4 ps before repair. Detailed routing, GDS and the whole
   sign-off of the top have not been run, so the top's timing at FF, its IR
   drop and its power are not measured.
-* The power ratios (idle and quarter load against full load) on the flat
-  netlist, the gate-level scan shift through every chain, the four-state
-  check of the control outputs after reset, and flat timing after routing.
-  No project script for these is part of make yet.
+* The project's own checks (`make checks`: four-state outputs after reset,
+  scan shift through all 24 chains, power ratios, targets) pass on the placed
+  top, but the power figures use ideal top clocks and placement wires. The
+  top's scan_en buffers carry the names of the nets they drive, which a
+  simulator refuses; the scan check renames them in a copy, and the flow
+  still has to be fixed. Flat timing after routing is not run.
 * The tile is 8,040 cells against the planned 20,000 (r01, r06).
 
 ## Building and testing
