@@ -23,7 +23,8 @@ hresetn    in    fabric reset, active low, synchronous to hclk
 
 Both resets are sampled as ordinary synchronous inputs on their own clock.
 rst_n must stay low for at least 4 clk cycles and hresetn for at least 1 hclk
-cycle. A transfer presented in the first cycle after a reset is released is
+cycle. At power-up both must be low together for at least 8 hclk cycles, so
+that CTRL.ACTIVE clears to 0 and the core takes it. A transfer presented in the first cycle after a reset is released is
 accepted. While a reset is low, the ports of its domain accept nothing: cand_*
 is ignored while rst_n is low, and AHB transfers are ignored while hresetn is
 low (HREADYOUT stays high and HRESP low).
@@ -145,7 +146,8 @@ Everything else in 0x0000 to 0xFFFF is unmapped.
 ============ ==== =================== ==========================================
 Register     Bit  Name                Description
 ============ ==== =================== ==========================================
-CTRL         0    ACTIVE              ensemble the core is to use, reset 0
+CTRL         0    ACTIVE              ensemble the core is to use, reset to
+                                      IN_USE, or 0 with the core in reset
 STATUS       0    IN_USE              ensemble in use by the core
 STATUS       1    SWAP_PENDING        ACTIVE differs from IN_USE
 STATUS       2    COMMIT_PENDING      a committed word is not yet written
@@ -175,11 +177,15 @@ Bits 496 to 511 are stored and never read.
 
 * The standby ensemble is the complement of CTRL.ACTIVE. Only it can be
   written.
-* A staging buffer collects the lanes of one 256-bit word by l mod 8. Writing
-  the lane with l mod 8 = 7 commits the buffer: its target is word l / 8 of tree
-  t of the standby ensemble, all fixed by that write. The host writes the eight
-  lanes of a word with lane 7 last. Lanes not written since the buffer's last
-  commit hold undefined data.
+* A staging buffer collects the lanes of one 256-bit word (word l / 8 of
+  tree t) by l mod 8. The host writes the eight lanes of a word with lane 7
+  last. A lane of another word than the lanes accepted before it starts that
+  word afresh in the same buffer.
+* Writing the lane with l mod 8 = 7 commits the buffer only if lanes 0 to 6 of
+  the same word have all been accepted into it since its last commit. Its
+  target is then word l / 8 of tree t of the standby ensemble, fixed by that
+  write. Otherwise the lane-7 write gets ERROR, is dropped and commits
+  nothing, so a word is never stored with lanes that were refused.
 * Two staging buffers alternate, starting with buffer 0 after a fabric reset.
   A tree-window write that finds the next buffer still pending (both buffers
   full) gets ERROR and is dropped. While the core is idle, a host writing lanes
@@ -232,6 +238,8 @@ ACTIVE change while a commit is pending      ERROR, ACTIVE unchanged
 lane 7 and a CTRL write back to back         lane 7's target is the complement of
                                              ACTIVE at lane 7's data phase
 tree-window write with both buffers full     ERROR, dropped
+lane 7 before lanes 0 to 6 of its word were  ERROR, dropped, no commit
+all accepted
 W1C of an ERROR bit and a new event          bit stays set
 17th candidate of a crossing                 dropped, EXTRA_CANDIDATE
 mark 23 cycles after the last accepted       dropped with its crossing, EARLY_MARK
@@ -261,12 +269,18 @@ A core reset (rst_n low, hresetn high):
 
 A fabric reset (hresetn low, rst_n high):
 
-* clears CTRL to 0, ERROR, the staging-buffer state and the request side of the
-  commit handshake. A commit that the core has not yet written is dropped. A
-  commit already written stays written. Staging data has no reset and is held
-  while the core may still read it, so no word is written torn.
-* leaves the core working. Candidates are calibrated as before, and the core
-  takes ensemble 0 at its next idle cycle.
+* loads CTRL.ACTIVE from the synchronized IN_USE, so the core keeps the
+  ensemble it is using, and clears it to 0 only while CORE_RESET shows the
+  core in reset too. A fabric reset alone therefore never switches the core to
+  an ensemble that may not have been loaded. IN_USE and CORE_RESET lag the core
+  by up to four hclk cycles, so where a switch is still pending or the core's
+  reset changes within that time, CTRL.ACTIVE may take either value, and the
+  host reads CTRL after the reset.
+* clears ERROR, the staging-buffer state and the request side of the commit
+  handshake. A commit that the core has not yet written is dropped. A commit
+  already written stays written. Staging data has no reset and is held while
+  the core may still read it, so no word is written torn.
+* leaves the core working. Candidates are calibrated as before.
 * a core event in the last few cycles before the reset can show in ERROR after
   it.
 

@@ -254,7 +254,19 @@ The core serves a request in an idle cycle: it writes the word, raises the
 acknowledge, and lowers it once the request has fallen. In each idle cycle it
 also takes the synchronized CTRL.ACTIVE as its ensemble in use, ahead of any
 write in that cycle. During its own reset it loads the synchronized ACTIVE, so
-a core reset alone keeps the ensemble in use.
+a core reset alone keeps the ensemble in use. In the same way, during a
+fabric reset CTRL.ACTIVE loads the synchronized IN_USE, and clears to 0 only
+while the synchronized CORE_RESET shows the core in reset too. A fabric reset
+alone then leaves the core on the ensemble it was using, which may be the only
+one loaded.
+
+The slave keeps an accepted-lane mask and the word address ({macro, tree})
+of the buffer being filled. An accepted lane of the same word sets its bit,
+one of another word restarts the mask with its own bit, and a commit clears
+it. A lane-7 write is refused with ERROR unless the mask, including a lane
+write still in its data phase, holds lanes 0 to 6 of the lane-7 write's word.
+Without this a refused lane could leave stale data in a word that a later
+lane 7 commits.
 
 Core events (extra candidate, early mark, candidate before any mark) set a flag
 in the core that is held until the fabric side has acknowledged it through a

@@ -228,10 +228,10 @@ class Block:
     def __init__(self, idle_after=IDLE_AFTER):
         self.idle_after = idle_after
         self.ram = [[[None] * LANE_COUNT for _ in range(TREE_COUNT)] for _ in range(2)]
-        self.bus = AhbSlave(self)
-        self.input = InputStage()
         self.in_use = 0
         self.in_reset = False
+        self.bus = AhbSlave(self)
+        self.input = InputStage()
         self.cycle = 0
         self.last_accept = None
         self.results = {}
@@ -316,11 +316,15 @@ class AhbSlave:
         self.reset()
 
     def reset(self):
-        self.active = 0
+        # A fabric reset alone keeps the ensemble that the core is using
+        block = self.block
+        self.active = 0 if block.in_reset else block.in_use
         self.error = 0
         self.pending = [None, None]
         self.fill = 0
         self.serve = 0
+        self.word = None  # (tree, word) of the lanes accepted since the last commit
+        self.accepted = set()
 
     @property
     def commit_pending(self):
@@ -370,11 +374,22 @@ class AhbSlave:
             buffer = self.fill
             if self.pending[buffer] is not None:
                 return self.refuse()
-            self.staging[buffer][lane % 8] = data & 0xFFFFFFFF
+            word = (tree, lane // 8)
             if lane % 8 == 7:
+                if self.word != word or self.accepted != set(range(7)):
+                    return self.refuse()
+                self.staging[buffer][7] = data & 0xFFFFFFFF
                 self.pending[buffer] = (1 - self.active, tree, lane // 8, self.staging[buffer])
                 self.staging[buffer] = [None] * 8
                 self.fill ^= 1
+                self.word = None
+                self.accepted = set()
+            else:
+                if self.word != word:
+                    self.word = word
+                    self.accepted = set()
+                self.accepted.add(lane % 8)
+                self.staging[buffer][lane % 8] = data & 0xFFFFFFFF
         return OKAY
 
     def serve_commit(self):

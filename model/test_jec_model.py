@@ -418,6 +418,59 @@ def test_fabric_reset_drops_pending_commit():
     assert block.bus.read(jm.STATUS_ADDRESS)[1] == 0
 
 
+def lane_address(tree, lane):
+    return jm.TREE_BASE + jm.TREE_STRIDE * tree + 4 * lane
+
+
+def test_refused_lane_keeps_its_word_from_committing():
+    block = jm.Block()
+    block.load_ensemble(0, small_ensembles()[0])
+    block.step(plain_grid([0] * 16, [0] * 9), first=True)
+    last = jm.RAM_COUNT - 1
+    assert write_word(block.bus, 0, 0, 1) == [jm.OKAY] * 8
+    assert write_word(block.bus, 0, last, 2 << (256 * last)) == [jm.OKAY] * 8
+    for lane in range(4):
+        assert block.bus.write(lane_address(1, lane), 0x10 + lane) == jm.ERROR
+    for _ in range(27):
+        block.step()
+    assert block.bus.pending[0] is None and block.bus.pending[1] is not None
+    for lane in range(4, 7):
+        assert block.bus.write(lane_address(1, lane), 0x10 + lane) == jm.OKAY
+    assert block.bus.write(lane_address(1, 7), 0x17) == jm.ERROR
+    assert block.bus.pending[0] is None
+    for lane in range(4):
+        assert block.bus.write(lane_address(1, lane), 0x10 + lane) == jm.OKAY
+    assert block.bus.write(lane_address(1, 7), 0x17) == jm.OKAY
+    block.step()
+    block.step()
+    assert block.ram[1][1][:8] == [0x10 + lane for lane in range(8)]
+
+
+def test_lane_of_another_word_restarts_the_word():
+    bus = jm.Block().bus
+    for lane in range(7):
+        assert bus.write(lane_address(2, lane), lane) == jm.OKAY
+    assert bus.write(lane_address(4, 3), 3) == jm.OKAY
+    assert bus.write(lane_address(2, 7), 7) == jm.ERROR
+    assert bus.write(lane_address(4, 15), 7) == jm.ERROR
+    assert bus.pending == [None, None]
+
+
+def test_fabric_reset_alone_keeps_ensemble_in_use():
+    block = jm.Block()
+    block.load_ensemble(1, small_ensembles()[1])
+    assert block.bus.write(jm.CTRL_ADDRESS, 1) == jm.OKAY
+    block.step()
+    assert block.in_use == 1
+    block.bus.reset()
+    assert block.bus.read(jm.CTRL_ADDRESS)[1] == 1
+    block.step()
+    assert block.in_use == 1
+    block.step(rst_n=False)
+    block.bus.reset()
+    assert block.bus.read(jm.CTRL_ADDRESS)[1] == 0
+
+
 def test_loaded_ensemble_calibrates_like_the_function():
     candidates, ensembles = gen_vectors.generate()
     block = jm.Block()

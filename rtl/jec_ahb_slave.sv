@@ -71,6 +71,14 @@ module jec_ahb_slave
   logic       request_start;
   logic [3:0] error_clear;
   logic       refused_write;
+  logic       seal_refused;
+
+  logic [6:0] word_mask;          // lanes 0 to 6 accepted into the buffer being filled
+  logic [6:0] word_address;       // {macro, tree} of those lanes
+  logic [6:0] data_word;
+  logic       same_word;
+  logic [6:0] next_mask;
+  logic [6:0] next_address;
 
   logic [7:0]      target [2];    // {macro, ensemble, tree}
   logic [7:0]      seal_target;
@@ -91,6 +99,33 @@ module jec_ahb_slave
   assign commit_pending = full != '0;
   assign seal_target = {data_lane[4:3], !active, data_tree};
 
+  // WORD MASK
+  // A lane 7 commits only a word whose other seven lanes were all accepted,
+  // counting a lane write that is still in its data phase
+  assign data_word = {data_lane[4:3], data_tree};
+  assign same_word = data_word == word_address;
+
+  always_comb begin
+    next_mask = word_mask;
+    next_address = word_address;
+    if (seal_done) begin
+      next_mask = '0;
+    end else if (lane_done) begin
+      next_mask = (same_word ? word_mask : 7'd0) | 7'(1 << data_lane[2:0]);
+      next_address = data_word;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      word_mask <= '0;
+      word_address <= '0;
+    end else begin
+      word_mask <= next_mask;
+      word_address <= next_address;
+    end
+  end
+
   // DECODE
   assign transfer = ahb_hsel && ahb_hready && (ahb_htrans == 2'b10 || ahb_htrans == 2'b11);
   assign word_size = ahb_hsize == 3'b010;
@@ -99,7 +134,9 @@ module jec_ahb_slave
   assign write_word = transfer && ahb_hwrite && word_size;
   assign tree_write = write_word && tree_space;
   assign ctrl_write = write_word && register_space && ahb_haddr[3:2] == 2'd1;
-  assign refused = transfer && (!word_size || !(register_space || tree_space) || (tree_write && !buffer_free[next_write_buffer]));
+  assign seal_refused = ahb_haddr[4:2] == 3'd7 && (next_mask != 7'h7F || next_address != {ahb_haddr[6:5], ahb_haddr[11:7]});
+  assign refused = transfer && (!word_size || !(register_space || tree_space) ||
+                                (tree_write && (!buffer_free[next_write_buffer] || seal_refused)));
   assign ctrl_hold = ctrl_write && (commit_pending || seal_done);
   assign hold_refused = data_ctrl_hold && ahb_hwdata[0] != active && commit_pending;
 
@@ -162,9 +199,11 @@ module jec_ahb_slave
   assign error_clear = data_error_write && ahb_hready ? ahb_hwdata[3:0] : 4'd0;
   assign refused_write = (transfer && ahb_hwrite && refused) || hold_refused;
 
+  // A fabric reset alone keeps the ensemble that the core is using, since the
+  // other one may never have been loaded
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      active <= 1'b0;
+      active <= in_use && !core_reset;
       error <= '0;
     end else begin
       if (data_ctrl_write && ahb_hready) begin

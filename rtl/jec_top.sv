@@ -227,6 +227,10 @@ module jec_top
     .stream_out(upper_stream[1])
   );
 
+  // Quarter load opens no window past group 0, so the trunks past it must
+  // then be still
+  assert property (@(posedge clk) group_window[3:1] == '0 |-> lower_stream[1] == '0 && upper_stream[1] == '0);
+
   assign lower_stream[2] = lower_stream[1];
   assign lower_stream[3] = lower_stream[1];
   assign upper_stream[2] = upper_stream[1];

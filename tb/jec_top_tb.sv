@@ -172,8 +172,20 @@ module jec_top_tb;
   commit_record commits [$];
   commit_record buffer_commit [2];              // last commit of each staging buffer
   logic [31:0] staging [2][8];
-  bit staging_written [2][8];
   int next_buffer = 0;
+  bit ensemble_loaded [2] = '{1'b0, 1'b0};
+
+  // WORD BEING FILLED
+  // Lanes 0 to 6 accepted into the buffer being filled since its last seal, and their word
+  int fill_tree = -1;
+  int fill_word = -1;
+  bit [6:0] fill_lanes = '0;
+
+  function automatic void clear_fill();
+    fill_tree = -1;
+    fill_word = -1;
+    fill_lanes = '0;
+  endfunction
 
   function automatic int pending_count();
     int count = 0;
@@ -232,6 +244,7 @@ module jec_top_tb;
 
   // ENSEMBLE IN USE
   int ctrl_active = 0;
+  bit ctrl_known = 1'b1;                       // cleared by a fabric reset that may have left either value
   bit [1:0] allowed_ensembles = 2'b01;
   int window = 0;
   int window_new [int];
@@ -239,6 +252,7 @@ module jec_top_tb;
   realtime last_ctrl_change = -NEVER;
   realtime in_use_check_from = 0;
 
+  // A new ACTIVE of -1 stands for one that is learnt from the next CTRL read
   function automatic void open_window(int new_active);
     window++;
     window_new[window] = new_active;
@@ -325,7 +339,7 @@ module jec_top_tb;
     int single;
 
     if (value[31:5] != 0) fail($sformatf("STATUS reads %h, unused bits set", value));
-    if (value[SWAP_PENDING] != (value[IN_USE] != ctrl_active[0]))
+    if (ctrl_known && value[SWAP_PENDING] != (value[IN_USE] != ctrl_active[0]))
       fail($sformatf("STATUS %h: SWAP_PENDING disagrees with IN_USE and ACTIVE %0d", value, ctrl_active));
 
     if (allowed_ensembles != 2'b11 && data_edge >= in_use_check_from) begin
@@ -333,7 +347,7 @@ module jec_top_tb;
       if (value[IN_USE] != single[0])
         fail($sformatf("STATUS.IN_USE is %0d, the core should use ensemble %0d", value[IN_USE], single));
     end
-    if (allowed_ensembles == 2'b11 && value[IN_USE] == ctrl_active[0] &&
+    if (ctrl_known && allowed_ensembles == 2'b11 && value[IN_USE] == ctrl_active[0] &&
         data_edge > last_ctrl_change + STATUS_LAG) begin
       allowed_ensembles = 2'b01 << ctrl_active;
       in_use_check_from = data_edge;
@@ -406,6 +420,16 @@ module jec_top_tb;
     return 16'(int'(ADDRESS_TREE) + 128 * tree + 4 * lane);
   endfunction
 
+  function automatic bit is_tree_lane7(logic [15:0] address, logic [2:0] size);
+    return mapped(address) && size == 3'b010 && address >= ADDRESS_TREE && address[4:2] == 3'd7;
+  endfunction
+
+  // A lane 7 seals only when lanes 0 to 6 of its own word are all in the buffer
+  function automatic bit seal_allowed(logic [15:0] address);
+    int offset = int'(address) - int'(ADDRESS_TREE);
+    return offset / 128 == fill_tree && (offset % 128) / 32 == fill_word && fill_lanes == 7'h7F;
+  endfunction
+
   // Effect of a finished transfer on the model, at the edge that ends its data phase.
   function automatic void transfer_effect(ahb_transfer transfer);
     int offset;
@@ -427,8 +451,15 @@ module jec_top_tb;
         ADDRESS_ID:
           if (transfer.read_data != ID_VALUE) fail($sformatf("ID reads %h", transfer.read_data));
         ADDRESS_CTRL:
-          if (transfer.read_data != 32'(ctrl_active)) fail($sformatf("CTRL reads %h, expected %0d",
-                                                                     transfer.read_data, ctrl_active));
+          if (!ctrl_known) begin
+            if (transfer.read_data[31:1] != 0) fail($sformatf("CTRL reads %h, unused bits set", transfer.read_data));
+            ctrl_active = int'(transfer.read_data[0]);
+            window_new[window] = ctrl_active;
+            ctrl_known = 1'b1;
+            if (verbose) note($sformatf("CTRL after the fabric reset is %0d", ctrl_active));
+          end
+          else if (transfer.read_data != 32'(ctrl_active))
+            fail($sformatf("CTRL reads %h, expected %0d", transfer.read_data, ctrl_active));
         ADDRESS_STATUS: check_status_value(transfer.read_data, transfer.data_edge);
         ADDRESS_ERROR: check_error_value(transfer.read_data, transfer.data_edge);
         default:
@@ -457,13 +488,18 @@ module jec_top_tb;
         land_through(buffer_commit[next_buffer]);
         buffer_commit[next_buffer] = null;
         staging[next_buffer][lane % 8] = transfer.write_data;
-        staging_written[next_buffer][lane % 8] = 1'b1;
-        if (lane % 8 == 7) begin
-          for (int i = 0; i < 8; i++) begin
-            if (!staging_written[next_buffer][i]) $fatal(1, "bench committed a partly written word");
-            data[32*i +: 32] = staging[next_buffer][i];
-            staging_written[next_buffer][i] = 1'b0;
+        if (lane % 8 != 7) begin
+          if (tree != fill_tree || lane / 8 != fill_word) begin
+            fill_tree = tree;
+            fill_word = lane / 8;
+            fill_lanes = '0;
           end
+          fill_lanes[lane % 8] = 1'b1;
+        end
+        else begin
+          // A wrongly taken seal writes whatever the buffer holds, which the model follows
+          for (int i = 0; i < 8; i++) data[32*i +: 32] = staging[next_buffer][i];
+          clear_fill();
           ensemble = 1 - ctrl_active;
           record = new;
           record.ensemble = ensemble;
@@ -490,6 +526,14 @@ module jec_top_tb;
                      transfer.error ? "ERROR" : "OKAY", transfer.wait_states));
     if (expectation == EXPECT_AUTO)
       expectation = (mapped(transfer.address) && transfer.size == 3'b010) ? EXPECT_OKAY : EXPECT_ERROR;
+    if (transfer.write && is_tree_lane7(transfer.address, transfer.size) && !seal_allowed(transfer.address)) begin
+      if (expectation == EXPECT_OKAY && transfer.expectation != EXPECT_AUTO)
+        fail($sformatf("lane 7 at %h is planned OKAY, but lanes 0 to 6 of its word are not all in the buffer",
+                       transfer.address));
+      expectation = EXPECT_ERROR;
+    end
+    if (transfer.write && transfer.address == ADDRESS_CTRL && !ctrl_known)
+      $fatal(1, "bench writes CTRL before reading it back after a fabric reset");
     if (expectation == EXPECT_OKAY && transfer.error)
       fail($sformatf("%s of %h got ERROR", transfer.write ? "write" : "read", transfer.address));
     if (expectation == EXPECT_ERROR && !transfer.error)
@@ -703,6 +747,7 @@ module jec_top_tb;
       for (int word = 0; word < word_total; word++) queue_word(transfers, tree, word, trees[tree][256*word +: 256]);
     ahb_run(transfers);
     wait_commits();
+    ensemble_loaded[ensemble] = 1'b1;
   endtask
 
   task automatic load_random_ensemble(int ensemble);
@@ -780,6 +825,25 @@ module jec_top_tb;
   // RESETS
   realtime fabric_reset_times [$];
 
+  // CTRL.ACTIVE loads the synchronized IN_USE at every edge of a fabric reset, or 0 while the
+  // synchronized CORE_RESET is high, so the last edge decides. Where the model cannot tell which
+  // the last edge saw, CTRL is learnt from the next read of it.
+  function automatic void ctrl_after_reset(realtime first_edge, realtime last_edge);
+    bit settled = ctrl_known && allowed_ensembles != 2'b11 && first_edge >= in_use_check_from;
+    if (settled && ctrl_active == 0) return;
+    if (surely_in_reset(last_edge - STATUS_LAG, last_edge)) begin
+      if (ctrl_active != 0 || !ctrl_known) begin
+        ctrl_active = 0;
+        ctrl_known = 1'b1;
+        open_window(0);
+      end
+    end
+    else if (!settled || overlaps_reset(first_edge - STATUS_LAG, last_edge)) begin
+      ctrl_known = 1'b0;
+      open_window(-1);
+    end
+  endfunction
+
   // A fabric reset starts at the first edge that samples hresetn low and ends at the first that
   // samples it high. The model applies its effects for the whole interval.
   task automatic fabric_reset(int cycles);
@@ -790,19 +854,24 @@ module jec_top_tb;
     first_edge = $realtime + HCLK_PERIOD / 2;
     fabric_reset_times.push_back(first_edge);
     if (verbose) note($sformatf("fabric reset for %0d cycles", cycles));
-    if (ctrl_active != 0 || allowed_ensembles == 2'b11) begin
-      ctrl_active = 0;
-      open_window(0);
-    end
     foreach (commits[i]) commits[i].state = COMMIT_UNCERTAIN_STATE;
     buffer_commit[0] = null;
     buffer_commit[1] = null;
-    foreach (staging_written[b, i]) staging_written[b][i] = 1'b0;
+    clear_fill();
     next_buffer = 0;
     repeat (cycles) @(negedge hclk);
     hresetn = 1'b1;
     last_fabric_reset_end = $realtime + HCLK_PERIOD / 2;
     for (int b = 0; b < 4; b++) error_clear(b, first_edge, last_fabric_reset_end);
+    ctrl_after_reset(first_edge, last_fabric_reset_end - HCLK_PERIOD);
+  endtask
+
+  // A read in the first cycle after a fabric reset. Reading CTRL there also settles it for the model.
+  task automatic read_at_release(logic [15:0] address, output logic [31:0] value);
+    ahb_transfer transfers [$];
+    transfers.push_back(read_transfer(address));
+    ahb_run(transfers, 1'b1);
+    value = transfers[0].read_data;
   endtask
 
   // CANDIDATE DRIVER
@@ -934,7 +1003,7 @@ module jec_top_tb;
     entry.window = window;
     entry.allowed = allowed_ensembles;
     for (int ensemble = 0; ensemble < 2; ensemble++) begin
-      if (!allowed_ensembles[ensemble]) continue;
+      if (!allowed_ensembles[ensemble] || !ensemble_loaded[ensemble]) continue;
       for (int landed = 0; landed <= uncertain_count(ensemble); landed++) begin
         ensemble_view(ensemble, landed, view);
         entry.value.push_back(calibrate(cand, view));
@@ -973,7 +1042,7 @@ module jec_top_tb;
         reset_end[$] = $realtime;
 
         // The core loads the synchronized ACTIVE during its reset
-        if (allowed_ensembles == 2'b11 && last_ctrl_change < reset_start[$] - 3 * HCLK_PERIOD &&
+        if (ctrl_known && allowed_ensembles == 2'b11 && last_ctrl_change < reset_start[$] - 3 * HCLK_PERIOD &&
             $realtime - reset_start[$] >= 4 * clk_period + 3 * HCLK_PERIOD) begin
           allowed_ensembles = 2'b01 << ctrl_active;
           in_use_check_from = $realtime + STATUS_LAG;
@@ -1063,7 +1132,7 @@ module jec_top_tb;
     end
 
     // Once a candidate of a switch window used the new ensemble, later ones must too
-    if (entry.allowed == 2'b11 && match != 2'b00) begin
+    if (entry.allowed == 2'b11 && match != 2'b00 && window_new[entry.window] >= 0) begin
       if (window_locked.exists(entry.window) && !match[window_new[entry.window]])
         fail($sformatf("result of tile %0d went back to the old ensemble", entry.tile));
       if (match == (2'b01 << window_new[entry.window])) window_locked[entry.window] = 1'b1;
@@ -1108,13 +1177,17 @@ module jec_top_tb;
   end
 
   // COMMON SEQUENCES
+  // Both resets are held low together for nine hclk edges, which clears CTRL.ACTIVE and lets the
+  // core take it
   task automatic start_up();
+    logic [31:0] value;
     hresetn = 1'b0;
-    repeat (12) queue_cycle(1'b0, 1'b0, '0, 1'b1);
-    wait_hclk(4);
+    repeat (26) queue_cycle(1'b0, 1'b0, '0, 1'b1);
+    wait_hclk(9);
     hresetn = 1'b1;
     last_fabric_reset_end = $realtime + HCLK_PERIOD / 2;
     for (int b = 0; b < 4; b++) error_clear(b, 0.0, last_fabric_reset_end);
+    read_at_release(ADDRESS_CTRL, value);
     drive_wait();
     drive_idle(2);
     note("resets released");
@@ -1432,12 +1505,60 @@ module jec_top_tb;
     logic [31:0] value;
     tree_t tree;
     ahb_transfer transfers [$];
+    int used;
 
     start_up();
-    load_both();
+
+    // Ensemble 1 alone is loaded, so a fabric reset that moved the core off it would show in every
+    // later result
+    load_random_ensemble(1);
+    set_active(1);
+    fork
+      begin
+        for (int i = 0; i < 4; i++) send_crossing(26 + i % 2, SLOT_COUNT);
+        drain();
+      end
+      begin
+        wait_hclk(24);
+        fabric_reset(2);
+        transfers.push_back(read_transfer(ADDRESS_CTRL));
+        transfers.push_back(read_transfer(ADDRESS_STATUS));
+        ahb_run(transfers, 1'b1);
+        if (transfers[0].read_data !== 32'h1)
+          fail($sformatf("CTRL reads %h after a fabric reset alone with ensemble 1 in use", transfers[0].read_data));
+        if (transfers[1].read_data[SWAP_PENDING] !== 1'b0) fail("SWAP_PENDING set after a fabric reset alone");
+        if (!transfers[1].read_data[BUSY]) fail("fabric reset alone: the core was not busy at the reset");
+        for (int i = 0; i < 6; i++) read_status(status);
+      end
+    join
+    send_crossing(26, SLOT_COUNT);
+    send_crossing(27, SLOT_COUNT);
+    drain();
+    read_status(status);
+    if (status[IN_USE] !== 1'b1) fail("the core left ensemble 1 after a fabric reset alone");
+    if (ensemble_use[1] == 0 || ensemble_use[0] + either_use != 0)
+      fail($sformatf("%0d results from ensemble 1 and %0d from another with only ensemble 1 loaded",
+                     ensemble_use[1], ensemble_use[0] + either_use));
+
+    // Both resets together clear CTRL, and the core takes ensemble 0
+    fork
+      core_reset(40);
+      begin
+        wait_hclk(2);
+        fabric_reset(8);
+        read_at_release(ADDRESS_CTRL, value);
+        if (value !== 32'h0) fail($sformatf("CTRL reads %h after both resets", value));
+      end
+    join
+    wait_in_use(0);
+    set_active(1);
+    load_random_ensemble(0);
+    set_active(0);
+    check_error_register();
 
     // A write, then a read, in the first cycle after the reset ends
     fabric_reset(1);
+    transfers.delete();
     transfers.push_back(write_transfer(ADDRESS_CTRL, 32'h1));
     transfers.push_back(read_transfer(ADDRESS_CTRL));
     ahb_run(transfers, 1'b1);
@@ -1445,18 +1566,19 @@ module jec_top_tb;
     send_crossing(26, SLOT_COUNT);
     drain();
 
-    // Reset at idle with ensemble 1 in use: CTRL returns to 0 and the core follows
+    // Reset at idle with ensemble 1 in use: CTRL and the core keep ensemble 1
     fabric_reset(2);
     transfers.delete();
     transfers.push_back(read_transfer(ADDRESS_CTRL));
     transfers.push_back(read_transfer(ADDRESS_STATUS));
     transfers.push_back(read_transfer(ADDRESS_ERROR));
     ahb_run(transfers, 1'b1);
-    wait_in_use(0);
+    wait_in_use(1);
     send_crossing(26, SLOT_COUNT);
     drain();
 
-    // A write presented while hresetn is low is ignored
+    // A write presented while hresetn is low is ignored, so CTRL stays 0
+    set_active(0);
     fork
       fabric_reset(3);
       begin
@@ -1464,7 +1586,7 @@ module jec_top_tb;
         ahb_refused_phase(1'b1, 2'b10, ADDRESS_CTRL, 1'b0);
       end
     join
-    ahb_read(ADDRESS_CTRL, value);
+    read_at_release(ADDRESS_CTRL, value);
 
     // Reset at each phase of a commit into ensemble 1, then use that ensemble
     for (int phase = 0; phase < 9; phase++) begin
@@ -1472,7 +1594,7 @@ module jec_top_tb;
       write_word(phase, phase % WORD_COUNT, tree[256*(phase % WORD_COUNT) +: 256]);
       repeat (phase) @(negedge hclk);
       fabric_reset(1 + phase % 2);
-      read_status(status);
+      read_at_release(ADDRESS_STATUS, status);
       check_error_register();
       wait_commits();
       set_active(1);
@@ -1482,9 +1604,10 @@ module jec_top_tb;
       resolve_uncertain();
     end
 
-    // Reset with ensemble 1 in use and traffic running: CTRL returns to 0 and the core follows at idle
+    // Reset with ensemble 1 in use and traffic running: CTRL and the core keep ensemble 1
     set_active(1);
     ahb_write(ADDRESS_ERROR, 32'hF);
+    used = ensemble_use[0] + either_use;
     fork
       begin
         for (int i = 0; i < 6; i++) send_crossing(26 + i % 2, SLOT_COUNT);
@@ -1497,17 +1620,18 @@ module jec_top_tb;
         // The unmapped write sets REFUSED_WRITE, which the reset clears
         ahb_write(ADDRESS_TREE + 16'h0FC0, 32'h0);
         fabric_reset(2);
-        ahb_read(ADDRESS_CTRL, value);
+        read_at_release(ADDRESS_CTRL, value);
         read_status(status);
         check_error_register();
       end
     join
-    wait_in_use(0);
+    wait_in_use(1);
     send_crossing(26, SLOT_COUNT);
     drain();
-    if (ensemble_use[0] + either_use == 0) fail("no result from ensemble 0");
+    if (ensemble_use[0] + either_use != used) fail("ensemble 0 used after a fabric reset with ensemble 1 in use");
 
     // Full reload of ensemble 1 through results
+    set_active(0);
     load_random_ensemble(1);
     set_active(1);
     send_crossing(26, SLOT_COUNT);
@@ -1524,7 +1648,9 @@ module jec_top_tb;
     tree_t tree;
     ahb_transfer transfers [$];
     ahb_transfer transfer;
+    tree_t other;
     int refused;
+    int polls;
     int period;
     int start;
     realtime round_start;
@@ -1566,12 +1692,89 @@ module jec_top_tb;
     send_crossing(26, SLOT_COUNT);
     drain();
 
-    // Lanes collect by l mod 8 and lane 7 alone fixes the target
+    // Refused lanes keep their word from sealing. Tree 0 fills both buffers while the core is busy,
+    // so lanes 0 to 3 of tree 1 are refused, and its lane 7 is refused again after lanes 4 to 6 went
+    // into a free buffer.
+    other = next_tree();
+    tree = next_tree();
+    fork
+      for (int i = 0; i < 8; i++) send_crossing(26 + i % 2, SLOT_COUNT);
+      begin
+        wait_hclk(16);
+        transfers.delete();
+        for (int word = 0; word < 2; word++)
+          queue_word(transfers, 0, word % WORD_COUNT, other[256*(word % WORD_COUNT) +: 256]);
+        for (int lane = 0; lane < 4; lane++)
+          transfers.push_back(write_transfer(lane_address(1, lane), tree[32*lane +: 32], EXPECT_ERROR));
+        transfers.push_back(read_transfer(ADDRESS_STATUS));
+        ahb_run(transfers);
+        if (!transfers[$].read_data[COMMIT_PENDING] || !transfers[$].read_data[BUSY])
+          fail("refused lanes: both buffers were not held by a busy core");
+      end
+    join
+
+    // Lane 4 is taken once the first buffer drains
+    polls = 0;
+    do begin
+      transfer = write_transfer(lane_address(1, 4), tree[128 +: 32], EXPECT_ANY);
+      transfers.delete();
+      transfers.push_back(transfer);
+      ahb_run(transfers);
+      if (transfer.error) polls++;
+    end while (transfer.error && polls < 100);
+    if (transfer.error) fail("lane 4 of tree 1 still refused long after the core went idle");
+    transfers.delete();
+    for (int lane = 5; lane < 7; lane++)
+      transfers.push_back(write_transfer(lane_address(1, lane), tree[32*lane +: 32], EXPECT_OKAY));
+    ahb_run(transfers);
+    wait_commits();
+    transfers.delete();
+    transfers.push_back(write_transfer(lane_address(1, 7), tree[224 +: 32], EXPECT_ERROR));
+    transfers.push_back(read_transfer(ADDRESS_STATUS));
+    ahb_run(transfers);
+    if (transfers[1].read_data[COMMIT_PENDING]) fail("a refused lane 7 left a commit pending");
+
+    // Lanes 0 to 3 again, then lane 7 seals all eight, which the results of tree 1 then show
+    transfers.delete();
+    for (int lane = 0; lane < 4; lane++)
+      transfers.push_back(write_transfer(lane_address(1, lane), tree[32*lane +: 32], EXPECT_OKAY));
+    transfers.push_back(write_transfer(lane_address(1, 7), tree[224 +: 32], EXPECT_OKAY));
+    ahb_run(transfers);
+    wait_commits();
+    set_active(1);
+    send_crossing(26, SLOT_COUNT);
+    send_crossing(27, SLOT_COUNT);
+    drain();
+    check_error_register();
+
+    // Lane 7 seals only its own word. Lane 7 of tree 22 after lanes 8 to 14 of tree 21 is refused,
+    // and those lanes stay for lane 15.
     tree = next_tree();
     transfers.delete();
     for (int lane = 0; lane < 7; lane++)
       transfers.push_back(write_transfer(lane_address(21, 8 + lane), tree[32*lane +: 32]));
-    transfers.push_back(write_transfer(lane_address(22, 7), tree[224 +: 32]));
+    transfers.push_back(write_transfer(lane_address(22, 7), tree[224 +: 32], EXPECT_ERROR));
+    transfers.push_back(write_transfer(lane_address(21, 15), tree[224 +: 32], EXPECT_OKAY));
+
+    // A lane of tree 20 among the lanes of tree 23 starts tree 23 afresh at its next lane, so lane 7
+    // of either is refused until lanes 0 to 3 of tree 23 come again
+    other = next_tree();
+    for (int lane = 0; lane < 4; lane++)
+      transfers.push_back(write_transfer(lane_address(23, lane), other[32*lane +: 32]));
+    transfers.push_back(write_transfer(lane_address(20, 5), tree[160 +: 32]));
+    for (int lane = 4; lane < 7; lane++)
+      transfers.push_back(write_transfer(lane_address(23, lane), other[32*lane +: 32]));
+    transfers.push_back(write_transfer(lane_address(23, 7), other[224 +: 32], EXPECT_ERROR));
+    transfers.push_back(write_transfer(lane_address(20, 7), tree[224 +: 32], EXPECT_ERROR));
+    for (int lane = 0; lane < 4; lane++)
+      transfers.push_back(write_transfer(lane_address(23, lane), other[32*lane +: 32]));
+    transfers.push_back(write_transfer(lane_address(23, 7), other[224 +: 32], EXPECT_OKAY));
+
+    // The same with the other word's lane still in its data phase, and in the other SRAM of the tree
+    for (int lane = 0; lane < 7; lane++)
+      transfers.push_back(write_transfer(lane_address(19, lane), tree[32*lane +: 32]));
+    transfers.push_back(write_transfer(lane_address(19, 9), tree[32 +: 32]));
+    transfers.push_back(write_transfer(lane_address(19, 7), tree[224 +: 32], EXPECT_ERROR));
     ahb_run(transfers);
     wait_commits();
     ahb_write(ADDRESS_ERROR, 32'hF);
@@ -1609,7 +1812,7 @@ module jec_top_tb;
     drain();
     check_error_register();
     refused = error_counts[REFUSED_WRITE];
-    if (refused != 8) fail($sformatf("%0d refused writes, 8 planned", refused));
+    if (refused != 17 + polls) fail($sformatf("%0d refused writes, %0d planned", refused, 17 + polls));
 
     // A write that meets the end of a commit fares alike in either staging buffer. Each round seals
     // three words, so rounds one phase period apart use the buffers in turn under the same clock
@@ -1828,6 +2031,7 @@ module jec_top_tb;
         end
         else if (bus_choice < 78 && uncertain_count(0) + uncertain_count(1) == 0) begin
           fabric_reset(random_range(RANDOM_BUS, 1, 3));
+          read_at_release(ADDRESS_CTRL, value);
           resolve_uncertain();
         end
         else wait_hclk(random_range(RANDOM_BUS, 1, 12));
