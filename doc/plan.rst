@@ -176,10 +176,12 @@ Top units
 Unit              Function
 ================= ===============================================================
 jec_input_stage   input register, mark guard, slot count, drop rules, tile
-                  select, mark bit, error events (cycle 0)
+                  select, mark bit, error events (cycle 0), candidate data
+                  in one copy for each row channel
 jec_rotation      tree rotation, SRAM read and write, ensemble in use, idle
 jec_tree_ram      wrapper of the SRAM macros of one tree word
-jec_stream_reg    SRAM output register and leaf delay register
+jec_stream_reg    SRAM output register and leaf delay register, one for each
+                  trunk
 jec_half_hub      candidate, stream and reset registers of a group in one row
                   channel, and its result register (cycles 1 and 34)
 jec_stream_window stream windows of the four groups and the trunk isolation
@@ -218,6 +220,15 @@ c + 26, and selects from the leaves of the same reads one cycle later.
   are not read and the stream is still.
 * While it runs the tree index advances by one every cycle, so every tile sees
   24 distinct consecutive trees.
+
+The SRAM output register and the leaf delay register are built twice, one
+copy for each trunk, and the input register holds the candidate data twice,
+one copy for the lower and one for the upper half hubs. Each copy then has
+all its loads in one half of the die, and its nets split from the other's in
+the west band. With one register for both, the buffering of the 496 stream
+bits and 293 candidate bits met where the middle channel crosses the column
+channels of group 1, and global routing overflowed there by 275 gcells (see
+run r12). The copies cost about 790 flops.
 
 Each half hub loads its stream register only while a tile of its group needs
 the stream. Each trunk has one set of isolation gates just past group 0's tap,

@@ -12,10 +12,10 @@ module jec_input_stage (
   output logic         accept_valid,
   output logic [3:0]   accept_tile,
   output logic         accept_mark,
-  output logic [249:0] accept_energy,
-  output logic [24:0]  accept_overflow,
-  output logic [8:0]   accept_veto,
-  output logic [8:0]   accept_position,
+  output logic [1:0][249:0] accept_energy,    // lower and upper row channel
+  output logic [1:0][24:0]  accept_overflow,
+  output logic [1:0][8:0]   accept_veto,
+  output logic [1:0][8:0]   accept_position,
   output logic [2:0]   core_event        // {no mark, early mark, extra candidate}
 );
 
@@ -86,10 +86,17 @@ module jec_input_stage (
   always_ff @(posedge data_clk) begin
     accept_tile <= mark_taken ? 4'd0 : slot[3:0];
     accept_mark <= mark_taken || mark_owed;
-    accept_energy <= cand_energy;
-    accept_overflow <= cand_overflow;
-    accept_veto <= cand_veto;
-    accept_position <= cand_position;
+  end
+
+  // One copy of the candidate for each row channel, so that neither copy's
+  // nets cross the middle of the die to reach the other channel's hubs
+  for (genvar half = 0; half < 2; half++) begin : copies
+    always_ff @(posedge data_clk) begin
+      accept_energy[half] <= cand_energy;
+      accept_overflow[half] <= cand_overflow;
+      accept_veto[half] <= cand_veto;
+      accept_position[half] <= cand_position;
+    end
   end
 
 endmodule

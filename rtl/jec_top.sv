@@ -43,10 +43,10 @@ module jec_top
   logic         accept_valid;
   logic [3:0]   accept_tile;
   logic         accept_mark;
-  logic [249:0] accept_energy;
-  logic [24:0]  accept_overflow;
-  logic [8:0]   accept_veto;
-  logic [8:0]   accept_position;
+  logic [1:0][249:0] accept_energy;    // lower and upper row channel
+  logic [1:0][24:0]  accept_overflow;
+  logic [1:0][8:0]   accept_veto;
+  logic [1:0][8:0]   accept_position;
   logic [2:0]   core_event;
 
   jec_input_stage u_input_stage (
@@ -140,7 +140,8 @@ module jec_top
   logic                 read_active;
   logic                 in_use;
   logic                 busy;
-  logic [TREE_BITS-1:0] tree_stream;
+  logic [TREE_BITS-1:0] lower_tree_stream;
+  logic [TREE_BITS-1:0] upper_tree_stream;
 
   jec_rotation u_rotation (
     .clk(clk),
@@ -171,13 +172,24 @@ module jec_top
     .read_data(ram_read_data)
   );
 
-  jec_stream_reg u_stream_reg (
+  // One stream register for each trunk, so that the trunks split at the SRAMs
+  // in the west band and not across the middle of the die
+  jec_stream_reg u_stream_reg_lower (
     .clk(clk),
     .rst_n(staged_rst_n),
     .scan_en(scan_en),
     .read_active(read_active),
     .read_data(ram_read_data),
-    .tree_stream(tree_stream)
+    .tree_stream(lower_tree_stream)
+  );
+
+  jec_stream_reg u_stream_reg_upper (
+    .clk(clk),
+    .rst_n(staged_rst_n),
+    .scan_en(scan_en),
+    .read_active(read_active),
+    .read_data(ram_read_data),
+    .tree_stream(upper_tree_stream)
   );
 
   jec_core_status u_core_status (
@@ -210,8 +222,8 @@ module jec_top
     .upper_pass(upper_pass)
   );
 
-  assign lower_stream[0] = tree_stream;
-  assign upper_stream[0] = tree_stream;
+  assign lower_stream[0] = lower_tree_stream;
+  assign upper_stream[0] = upper_tree_stream;
 
   // One isolation point a trunk, past group 0, which is all that quarter
   // load uses; finer segments would save power only at loads not specified
@@ -259,10 +271,10 @@ module jec_top
     .cand_valid(accept_valid),
     .cand_tile(accept_tile),
     .cand_mark(accept_mark),
-    .cand_energy(accept_energy),
-    .cand_overflow(accept_overflow),
-    .cand_veto(accept_veto),
-    .cand_position(accept_position),
+    .cand_energy(accept_energy[0]),
+    .cand_overflow(accept_overflow[0]),
+    .cand_veto(accept_veto[0]),
+    .cand_position(accept_position[0]),
     .stream_window(group_window[0]),
     .stream_in(lower_stream[0]),
     .sched_valid(hub_sched_valid),
@@ -291,10 +303,10 @@ module jec_top
     .cand_valid(accept_valid),
     .cand_tile(accept_tile),
     .cand_mark(accept_mark),
-    .cand_energy(accept_energy),
-    .cand_overflow(accept_overflow),
-    .cand_veto(accept_veto),
-    .cand_position(accept_position),
+    .cand_energy(accept_energy[0]),
+    .cand_overflow(accept_overflow[0]),
+    .cand_veto(accept_veto[0]),
+    .cand_position(accept_position[0]),
     .stream_window(group_window[1]),
     .stream_in(lower_stream[1]),
     .sched_valid(hub_sched_valid),
@@ -323,10 +335,10 @@ module jec_top
     .cand_valid(accept_valid),
     .cand_tile(accept_tile),
     .cand_mark(accept_mark),
-    .cand_energy(accept_energy),
-    .cand_overflow(accept_overflow),
-    .cand_veto(accept_veto),
-    .cand_position(accept_position),
+    .cand_energy(accept_energy[0]),
+    .cand_overflow(accept_overflow[0]),
+    .cand_veto(accept_veto[0]),
+    .cand_position(accept_position[0]),
     .stream_window(group_window[2]),
     .stream_in(lower_stream[2]),
     .sched_valid(hub_sched_valid),
@@ -355,10 +367,10 @@ module jec_top
     .cand_valid(accept_valid),
     .cand_tile(accept_tile),
     .cand_mark(accept_mark),
-    .cand_energy(accept_energy),
-    .cand_overflow(accept_overflow),
-    .cand_veto(accept_veto),
-    .cand_position(accept_position),
+    .cand_energy(accept_energy[0]),
+    .cand_overflow(accept_overflow[0]),
+    .cand_veto(accept_veto[0]),
+    .cand_position(accept_position[0]),
     .stream_window(group_window[3]),
     .stream_in(lower_stream[3]),
     .sched_valid(hub_sched_valid),
@@ -387,10 +399,10 @@ module jec_top
     .cand_valid(accept_valid),
     .cand_tile(accept_tile),
     .cand_mark(accept_mark),
-    .cand_energy(accept_energy),
-    .cand_overflow(accept_overflow),
-    .cand_veto(accept_veto),
-    .cand_position(accept_position),
+    .cand_energy(accept_energy[1]),
+    .cand_overflow(accept_overflow[1]),
+    .cand_veto(accept_veto[1]),
+    .cand_position(accept_position[1]),
     .stream_window(group_window[0]),
     .stream_in(upper_stream[0]),
     .sched_valid(hub_sched_valid),
@@ -419,10 +431,10 @@ module jec_top
     .cand_valid(accept_valid),
     .cand_tile(accept_tile),
     .cand_mark(accept_mark),
-    .cand_energy(accept_energy),
-    .cand_overflow(accept_overflow),
-    .cand_veto(accept_veto),
-    .cand_position(accept_position),
+    .cand_energy(accept_energy[1]),
+    .cand_overflow(accept_overflow[1]),
+    .cand_veto(accept_veto[1]),
+    .cand_position(accept_position[1]),
     .stream_window(group_window[1]),
     .stream_in(upper_stream[1]),
     .sched_valid(hub_sched_valid),
@@ -451,10 +463,10 @@ module jec_top
     .cand_valid(accept_valid),
     .cand_tile(accept_tile),
     .cand_mark(accept_mark),
-    .cand_energy(accept_energy),
-    .cand_overflow(accept_overflow),
-    .cand_veto(accept_veto),
-    .cand_position(accept_position),
+    .cand_energy(accept_energy[1]),
+    .cand_overflow(accept_overflow[1]),
+    .cand_veto(accept_veto[1]),
+    .cand_position(accept_position[1]),
     .stream_window(group_window[2]),
     .stream_in(upper_stream[2]),
     .sched_valid(hub_sched_valid),
