@@ -21,4 +21,5 @@ r05 top   global route, scan, d5     +72.3 (pl) 0      +15.7 (SS)    95,060   n/
 r06 top   global route, depth 4      -113.4     -415   +19.1 (SS)    275      n/a 373.7 x 239.8 um  3f89fdb
 r06 tile  routed, hold repaired, d4  +19.8      0      +6.4 (SS)     0        0   1,439 um2, 73.8%  3f89fdb
 r11 tile  SIGNOFF PASS, depth 4      +27.8 (so) 0      +8.4 (FF, so) 0        0   1,439 um2, 73.8%  1fa041b
+r12 top   global route, split trunks -80.1      -335   +23.3 (SS)    1        n/a 373.7 x 239.8 um  9d930bc
 === ===== ========================== ========== ====== ============= ======== === ================= =======
