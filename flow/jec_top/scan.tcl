@@ -232,7 +232,7 @@ proc chain_targets {net out_net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI"} {
       lappend found [list flop $inst]
-    } elseif {$pin eq "A" && [string match {BUF*} [[$inst getMaster] getName]]} {
+    } elseif {$pin eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend found {*}[chain_targets $output $out_net]
@@ -355,7 +355,9 @@ proc buffer_group {block group master name} {
     lassign $load load_x load_y
     list $load_x $load_y [lindex $load 2] [expr {abs($load_x - $x) + abs($load_y - $y)}]
   }]] 0]
-  set buffer [odb::dbInst_create $block $master $name]
+  # Buffer and net take distinct names, since a netlist may not use one
+  # name for an instance and a net
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   [$buffer findITerm Y] connect $net
   foreach load $group {
@@ -408,7 +410,7 @@ proc build_enable_tree {port leaf_fanout fanout leaf_buffer buffer} {
   set core [$block getCoreArea]
   set root_x [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}]
   set root_y [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]
-  set root [odb::dbInst_create $block $master ${port}_tree_root]
+  set root [odb::dbInst_create $block $master ${port}_tree_root_buffer]
   set root_net [odb::dbNet_create $block ${port}_tree_root]
   [$root findITerm Y] connect $root_net
   foreach load $loads {
