@@ -56,3 +56,24 @@ BU-3     medium   the notch's inner edge fell on column 2's  the notch's edges l
                   east edge, and row 1 tiles under the       and row 1/2 channels, tiles oriented by row  notch, channels, pin sides,
                   notch faced the die edge                                                                orientation)
 ======== ======== ========================================== ============================================ ===================================
+
+A second reading of the plan against the requirements found two more cases
+that held. Both were fixed in the plan, the model and the RTL.
+
+======== ======== ========================================== ============================================ ===================================
+Finding  Severity Failing case                               Fix                                          Covered by
+======== ======== ========================================== ============================================ ===================================
+SR-1     high     with both buffers full, lanes 0 to 3 of a  the slave keeps an accepted-lane mask and    bench ``load_switch`` (refused
+                  word were refused, lanes 4 to 7 landed     the word address of the buffer being         lanes, drain, lane 7 refused, lanes
+                  once a buffer drained, and lane 7          filled, and refuses lane 7 with ERROR until  rewritten, results from the new
+                  committed a word with stale lanes 0 to 3   lanes 0 to 6 of its word were accepted       word), model tests
+SR-2     high     a fabric reset alone returned CTRL.ACTIVE  during a fabric reset CTRL.ACTIVE loads the  bench ``fabric_reset`` (only
+                  to 0, and the core then calibrated with    synchronized IN_USE, and clears to 0 only    ensemble 1 loaded, hresetn alone
+                  ensemble 0, which had never been loaded    with the core in reset too                   in mid-traffic, every later result
+                                                                                                          from ensemble 1), model test
+======== ======== ========================================== ============================================ ===================================
+
+A third case, that gating the hub clocks leaves the shared trunks toggling
+at quarter load, did not hold: each trunk already had isolation gates past
+group 0 that hold it at 0 while groups 1 to 3 have no window. An assertion at
+the top now states this, and the quarter-load run exercises it.
