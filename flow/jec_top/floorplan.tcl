@@ -96,6 +96,7 @@ set srams [lsort -dictionary [lmap inst [$block getInsts] {
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_height [microns [$sram getHeight]]
 set sram_y [snap [expr {$notch_y - [llength $srams] * $sram_height / 2.0}] 0.048]
+set sram_bottom $sram_y
 foreach name $srams {
   place_macro -macro_name $name -location [list $sram_west_gap $sram_y] -orientation MY -exact
   set sram_y [snap [expr {$sram_y + $sram_height}] 0.048]
@@ -162,6 +163,24 @@ set fences [list \
   u_hub_upper_1 [group_fence 1 1 $upper_channel_box] \
   u_hub_upper_2 [group_fence 2 2 $upper_channel_box $output_west] \
   u_output_stage [fence_boxes $output_west [expr {$notch_x - $core_margin}] $upper_channel_box "" ""]]
+
+# STREAM REGISTER FENCES
+# Each trunk's stream register stays in the west band, in the strip between
+# the SRAMs' pins and the first column's fence and in the corner beyond the
+# SRAM stack next to its own row channel. Left free, both copies were drawn
+# toward their loads into the middle channel beside group 1, where global
+# routing then overflowed.
+set sram_width [microns [$sram getWidth]]
+set strip_west [expr {$sram_west_gap + $sram_width + $macro_halo}]
+set strip_east [expr {[lindex $column_x 0] - $column_channel / 2.0}]
+set corner_west [expr {$sram_west_gap + $sram_width / 2.0}]
+set lower_corner_bottom [expr {[lindex $row_y 0] + $tile_height - $lower_channel / 2.0}]
+set upper_corner_top [expr {[lindex $row_y 3] + $upper_channel / 2.0}]
+lappend fences \
+  u_stream_reg_lower [list [list $strip_west $core_margin $strip_east $notch_y] \
+    [list $corner_west $lower_corner_bottom $strip_west [expr {$sram_bottom - $macro_halo}]]] \
+  u_stream_reg_upper [list [list $strip_west $notch_y $strip_east [expr {$die_height - $core_margin}]] \
+    [list $corner_west [expr {$sram_y + $macro_halo}] $strip_west $upper_corner_top]]
 
 foreach {unit boxes} $fences {
   set members [lmap inst [$block getInsts] {
