@@ -1,20 +1,44 @@
 source flow/jec_top/setup.tcl
-source flow/common/kit.tcl
-read_db $::env(PLACED_DB)
+set corners {SS FF}
+source flow/common/corners.tcl
+read_db $::env(CTS_DB)
+set ::clock_tree_built 1
 source flow/common/checks.tcl
 read_checked_sdc $sdc_file
 source flow/common/settings.tcl
 source flow/common/layers.tcl
 source flow/jec_top/clock.tcl
 set out_dir $::env(OUT_DIR)
+set_opt_config -keep_sizing_vt 0
 
 # GLOBAL ROUTE
-# Signals use M2 to M7 and the tiles are blocks up to M5. The clocks have no
-# tree yet, so each is routed as one net to all its sinks. Congestion that is
+# Signals use M2 to M7 and the tiles are blocks up to M5. Congestion that is
 # left is only reported here, so that the map can still be drawn, and the
 # make target then fails on it.
-global_route -guide_file $out_dir/route.guide -congestion_report_file $out_dir/overflow.rpt \
-  -allow_congestion -verbose
+global_route -congestion_report_file $out_dir/overflow_first.rpt -allow_congestion -verbose
+
+# REPAIR ON GLOBAL ROUTES
+# The routes put some long nets on lower layers than the placement estimate
+# assumed, so setup and hold are repaired again on the routed wires.
+estimate_parasitics -global_routing
+puts [format "Timing: before repair, worst setup %.1f ps, worst hold %.1f ps" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+set block [ord::get_db_block]
+set cell_count [llength [$block getInsts]]
+# Hold is mended here with plain buffers, since the kit's delay cells are all
+# weak and one of them was once left driving a long wire into a tile.
+# Setup is repaired after hold, because hold buffers on the trunks' isolation
+# enables once cost the far trunk 50 ps.
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 5
+repair_timing -setup
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/overflow.rpt -allow_congestion
+puts "Repair: [expr {[llength [$block getInsts]] - $cell_count}] cells added"
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS} 1
 
 # REGIONS
 # The congestion is summed over the parts of the floor plan that the trunks
@@ -167,6 +191,8 @@ close $report
 estimate_parasitics -global_routing
 puts [format "Timing: worst setup %.1f ps, total negative slack %.1f ps, worst hold %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+source flow/common/report.tcl
 
 write_db $out_dir/groute.odb
 write_def $out_dir/groute.def

@@ -23,11 +23,15 @@ TOP_TILE_LIB := $(TILE_DIR)/abstract/jec_tile_slow.lib
 TOP_VIEWS := TILE_LEF=$(abspath $(TOP_TILE_LEF)) TILE_LIB=$(abspath $(TOP_TILE_LIB))
 TOP_LAYOUT := LEVEL_DIR=$(TOP_FLOW) $(TOP_VIEWS) OUT_DIR=$(TOP_DIR)
 
-.PHONY: top-synth top-floorplan top-place top-shift top-ir top-groute top-flat
+.PHONY: top-synth top-floorplan top-place top-cts top-shift top-ir top-groute top-route top-repair top-gds top-flat
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_DIR)/floorplan/floorplan.odb
 top-place: $(TOP_DIR)/place/placed.odb $(TOP_DIR)/place/timing.rpt $(TOP_DIR)/check/floorplan.rpt \
   $(TOP_DIR)/image/placed.png
+top-cts: $(TOP_DIR)/cts/cts.odb
+top-route: $(TOP_DIR)/route/routed.odb
+top-repair: $(TOP_DIR)/repair/repaired.odb
+top-gds: $(TOP_DIR)/gds/jec_top.gds
 top-shift: $(TOP_DIR)/shift/timing.rpt
 top-ir: $(TOP_DIR)/ir/ir.rpt
 top-groute: $(TOP_DIR)/groute/groute.odb $(TOP_DIR)/groute/congestion.png $(TOP_DIR)/groute/routed
@@ -83,14 +87,26 @@ $(TOP_DIR)/shift/timing.rpt: $(TOP_DIR)/shift.inputs
 	  $(call LAYOUT,flow/common/mode.tcl,$(@D)/shift.log) || (tail -20 $(@D)/shift.log; false)
 	head -2 $@
 
+# Clock trees, port budgets from the trees, setup repair at SS and hold repair
+# at FF, with the tiles' views of both corners
+TOP_CORNER_VIEWS := $(TILE_DIR)/abstract/jec_tile_fast.lib $(TILE_DIR)/abstract/jec_tile_typical.lib
+$(TOP_DIR)/cts.inputs: $(TOP_DIR)/place/placed.odb $(TOP_CORNER_VIEWS) $(TOP_SETUP) flow/common/corners.tcl \
+  constraints/jec_top.sdc $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/scan.tcl flow/common/report.tcl
+$(TOP_DIR)/cts/cts.odb: $(TOP_DIR)/cts.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TOP_LAYOUT)/cts PLACED_DB=$(TOP_DIR)/place/placed.odb \
+	  $(call LAYOUT,$(TOP_FLOW)/cts.tcl,$(@D)/cts.log) || (tail -20 $(@D)/cts.log; false)
+	grep -E '^(Clock|Hold|Scan):' $(@D)/cts.log
+	sed -n '/^Worst setup/,/^Worst hold/p' $(@D)/placed.rpt
+
 # Global route on M2 to M7 over the tiles' abstracts, with the congestion by
 # region of the floor plan. The picture is drawn before the overflow fails
 # the target.
-$(TOP_DIR)/groute.inputs: $(TOP_DIR)/place/placed.odb $(TOP_SETUP) constraints/jec_top.sdc \
-  $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/clock.tcl
+$(TOP_DIR)/groute.inputs: $(TOP_DIR)/cts/cts.odb $(TOP_CORNER_VIEWS) $(TOP_SETUP) flow/common/corners.tcl \
+  constraints/jec_top.sdc $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/clock.tcl flow/common/report.tcl
 $(TOP_DIR)/groute/groute.odb: $(TOP_DIR)/groute.inputs
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(TOP_LAYOUT)/groute PLACED_DB=$(TOP_DIR)/place/placed.odb \
+	$(TOP_LAYOUT)/groute CTS_DB=$(TOP_DIR)/cts/cts.odb \
 	  $(call LAYOUT,$(TOP_FLOW)/groute.tcl,$(@D)/groute.log) || (tail -20 $(@D)/groute.log; false)
 	sed -n '/Final congestion report/,/^Total/p' $(@D)/groute.log
 	grep -E '^(Route|Timing):' $(@D)/groute.log
@@ -104,25 +120,7 @@ $(TOP_DIR)/groute/congestion.png: $(TOP_DIR)/congestion.inputs
 $(TOP_DIR)/groute/routed: $(TOP_DIR)/groute/groute.odb $(TOP_DIR)/groute/congestion.png
 	grep -E '^Route: no overflow' $(@D)/groute.log > $@ || (cat $(@D)/congestion.rpt; false)
 
-# Flat timing of the placed top with the routed tiles' own netlists: the
-# top's wires estimated from placement and the tile's extracted, setup at SS
-# and hold at FF
-$(TOP_DIR)/flat.inputs: $(TOP_DIR)/place/placed.odb $(TILE_DIR)/repair/repaired.odb $(TILE_DIR)/abstract/jec_tile.v \
-  $(TOP_SETUP) $(TILE_CORNER_SETUP) $(TOP_FLOW)/parasitics.tcl $(TOP_FLOW)/clock.tcl $(TILE_FLOW)/clock.tcl \
-  scripts/flat_timing.tcl constraints/jec_top.sdc constraints/jec_tile.sdc
-$(TOP_DIR)/flat/jec_top.spef: $(TOP_DIR)/flat.inputs
-	rm -rf $(@D) && mkdir -p $(@D)
-	$(TOP_VIEWS) LEVEL_DIR=$(TOP_FLOW) DB=$(TOP_DIR)/place/placed.odb PARASITICS=-placement CLOCK_TREE_BUILT=0 SPEF=$@ \
-	  $(call LAYOUT,$(TOP_FLOW)/parasitics.tcl,$(@D)/top_spef.log) || (tail -20 $(@D)/top_spef.log; false)
-	LEVEL_DIR=$(TILE_FLOW) DB=$(TILE_DIR)/repair/repaired.odb PARASITICS=-extracted CLOCK_TREE_BUILT=1 \
-	  SPEF=$(@D)/jec_tile.spef $(call LAYOUT,$(TOP_FLOW)/parasitics.tcl,$(@D)/tile_spef.log) || (tail -20 $(@D)/tile_spef.log; false)
-$(TOP_DIR)/flat/jec_tile.spef: $(TOP_DIR)/flat/jec_top.spef
-
-$(TOP_DIR)/flat/timing_%.rpt: $(TOP_DIR)/flat/jec_top.spef $(TOP_DIR)/flat/jec_tile.spef
-	CORNER=$* TOP_NETLIST=$(TOP_DIR)/place/placed.v TOP_SPEF=$(TOP_DIR)/flat/jec_top.spef \
-	  TILE_NETLIST=$(TILE_DIR)/abstract/jec_tile.v TILE_SPEF=$(TOP_DIR)/flat/jec_tile.spef REPORT=$@ \
-	  $(call LAYOUT,scripts/flat_timing.tcl,$(@D)/timing_$*.log) || (tail -20 $(@D)/timing_$*.log; false)
-	sed -n '1,/^$$/p' $@
+include flow/jec_top/flat.mk
 
 # Static drop over the bump array, with the tile's power estimated
 $(TOP_DIR)/floorplan/bumps.csv: $(TOP_DIR)/floorplan/floorplan.odb
@@ -148,3 +146,41 @@ $(TOP_DIR)/check/floorplan.rpt: $(TOP_DIR)/check.inputs
 	python3 scripts/check_top_floorplan.py --def $(TOP_DIR)/place/placed.def \
 	  --lef $(TOP_CELL_LEFS) $(TOP_TILE_LEF) > $@ || (grep FAIL $@; false)
 	cat $@
+
+# Fillers, detailed route on M2 to M7 and the route checks, then hold repair
+# on extracted wires. Routing takes eight threads.
+# The route starts from the global route even where it left overflow, which
+# top-groute reports and fails on, so that a first layout and its sign-off
+# show every miss.
+$(TOP_DIR)/route.inputs: $(TOP_DIR)/groute/groute.odb $(TOP_CORNER_VIEWS) $(TOP_SETUP) flow/common/corners.tcl \
+  constraints/jec_top.sdc $(TOP_FLOW)/route.tcl tools/routing.tcl $(TOP_FLOW)/clock.tcl flow/common/report.tcl
+$(TOP_DIR)/route/routed.odb: TOOL_THREADS := 8
+$(TOP_DIR)/route/routed.odb: $(TOP_DIR)/route.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TOP_LAYOUT)/route GROUTE_DB=$(TOP_DIR)/groute/groute.odb \
+	  $(call LAYOUT,$(TOP_FLOW)/route.tcl,$(@D)/route.log) || (tail -20 $(@D)/route.log; false)
+	grep -E '^Route:' $(@D)/route.log
+	sed -n '/^Worst setup/,/^Worst hold/p' $(@D)/placed.rpt
+
+$(TOP_DIR)/repair.inputs: $(TOP_DIR)/route/routed.odb $(TOP_CORNER_VIEWS) $(TOP_SETUP) flow/common/corners.tcl \
+  constraints/jec_top.sdc $(TOP_FLOW)/repair.tcl tools/routing.tcl $(TOP_FLOW)/clock.tcl flow/common/report.tcl
+$(TOP_DIR)/repair/repaired.odb: TOOL_THREADS := 8
+$(TOP_DIR)/repair/repaired.odb: $(TOP_DIR)/repair.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(TOP_LAYOUT)/repair ROUTED_DB=$(TOP_DIR)/route/routed.odb ROUTED_SPEF=$(TOP_DIR)/route/routed.spef \
+	  $(call LAYOUT,$(TOP_FLOW)/repair.tcl,$(@D)/repair.log) || (tail -20 $(@D)/repair.log; false)
+	grep -E '^(Repair|Route):' $(@D)/repair.log
+	sed -n '/^Worst setup/,/^Worst hold/p' $(@D)/placed.rpt
+$(TOP_DIR)/repair/repaired.def: $(TOP_DIR)/repair/repaired.odb
+
+# Layout stream: the routed DEF with the cells' and the tile's layouts. The
+# SRAM is a black box with no layout of its own and stays an empty cell.
+$(TOP_DIR)/gds.inputs: $(TOP_DIR)/repair/repaired.def $(TILE_DIR)/gds/jec_tile.gds flow/common/stream.py
+$(TOP_DIR)/gds/jec_top.gds: $(TOP_DIR)/gds.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	TOP=jec_top DEF=$(TOP_DIR)/repair/repaired.def GDS=$@ TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) $(abspath $(TOP_TILE_LEF))" \
+	  CELL_GDS="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" BLOCK_GDS=$(TILE_DIR)/gds/jec_tile.gds \
+	  EMPTY_CELLS=fakeram7_64x256 \
+	  klayout -zz -r flow/common/stream.py > $(@D)/stream.log 2>&1 || (tail -20 $(@D)/stream.log; false)
+	grep -E '^Stream:' $(@D)/stream.log

@@ -30,6 +30,22 @@ set tile_master jec_tile
 lappend cell_lefs $platform_dir/lef/$sram_master.lef $::env(TILE_LEF)
 lappend liberty_files $lib_dir/$sram_master.lib $::env(TILE_LIB)
 
+# LIBRARIES BY CORNER
+# The SRAM has a typical view only, which serves every corner. The tile's
+# views of the other corners lie beside its slow one.
+set corner_liberty_files {}
+foreach corner {SS TT FF} view {slow typical fast} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+      dict lappend corner_liberty_files $corner \
+        [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+    }
+    dict lappend corner_liberty_files $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  dict lappend corner_liberty_files $corner $lib_dir/$sram_master.lib \
+    [string map [list _slow.lib _$view.lib] $::env(TILE_LIB)]
+}
+
 # CELLS
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7*

@@ -1,0 +1,110 @@
+source flow/jec_top/setup.tcl
+set corners {SS FF}
+source flow/common/corners.tcl
+read_db $::env(PLACED_DB)
+source flow/common/checks.tcl
+read_checked_sdc $sdc_file
+source flow/common/settings.tcl
+source flow/common/layers.tcl
+source flow/jec_top/clock.tcl
+set out_dir $::env(OUT_DIR)
+set block [ord::get_db_block]
+set_opt_config -keep_sizing_vt 0
+
+# SRAM CLOCKS
+# The tree builder puts SRAMs on the macro tree with the tiles, where they are
+# clocked well ahead of the registers around them. They are taken off the
+# clock for the tree and hung on the register tree afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set iterm [$inst findITerm clk]
+  lappend sram_clock_pins $iterm
+  $iterm disconnect
+}
+
+# CLOCK TREE
+# The tiles are sinks whose own insertion delay comes from their timing view,
+# so the tree balances their registers with the top's. Without a skew limit
+# the registers behind the half hubs' stream gates came 260 ps after the rest,
+# and the port budgets, which count from the mean arrival, lost that much.
+# Each tile's clock pin is a short M3 stub in its pin field, and a leaf that
+# served three tiles reached them over 450 ps slews once globally routed, so
+# no leaf cluster spans more than 30 um.
+set cell_count [llength [$block getInsts]]
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 40 \
+  -sink_clustering_max_diameter 30
+puts "Clock: [expr {[llength [$block getInsts]] - $cell_count}] tree buffers"
+
+# Each SRAM takes the leaf net of the nearest register that a tree buffer
+# clocks directly, so it sees the registers' latency.
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+foreach iterm $sram_clock_pins {
+  lassign [center [[$iterm getInst] getBBox]] sram_x sram_y
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![string match {*DF*} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} { set driver [[$net_iterm getInst] getMaster] }
+    }
+    if {$driver eq "" || ![string match BUF* [$driver getName]]} continue
+    lassign [center [$inst getBBox]] x y
+    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "Clock: %s on %s, %.1f um from its register" [[$iterm getInst] getName] [$best getName] \
+    [expr {$best_distance / 1000.0}]]
+}
+
+# PORT BUDGETS
+set ::clock_tree_built 1
+read_checked_sdc $sdc_file
+
+# REPAIR
+# Setup is repaired at SS and hold at FF. The SRAM inputs need hold time at
+# every corner, so most of them get a delay buffer. The margin covers hold
+# reading a few ps worse in flat timing than at the top alone.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+set hold_margin 5
+set cell_count [llength [$block getInsts]]
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells */HB*]
+puts "Hold: [expr {[llength [$block getInsts]] - $cell_count}] buffers"
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS} 1
+
+# SCAN CHAINS
+source flow/jec_top/scan.tcl
+check_top_chains [concat $core_chains $fabric_chain] [concat [lrepeat [llength $core_chains] clk] hclk]
+
+# TIMING
+estimate_parasitics -placement
+check_constrained $out_dir/constraints.rpt
+source flow/common/report.tcl
+
+write_db $out_dir/cts.odb
+write_def $out_dir/cts.def
+write_verilog $out_dir/cts.v

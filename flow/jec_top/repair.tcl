@@ -1,0 +1,61 @@
+source flow/jec_top/setup.tcl
+set corners {SS FF}
+source flow/common/corners.tcl
+read_db $::env(ROUTED_DB)
+set ::clock_tree_built 1
+source flow/common/checks.tcl
+read_checked_sdc $sdc_file
+source flow/common/settings.tcl
+source flow/common/layers.tcl
+source flow/jec_top/clock.tcl
+set out_dir $::env(OUT_DIR)
+set rcx_rules $platform_dir/rcx_patterns.rules
+source tools/routing.tcl
+
+# ROUTE AGAIN
+# Extraction refuses a layout with shorts. Where the route stage left some,
+# the router takes another turn on them before any repair.
+if {![file exists $::env(ROUTED_SPEF)]} {
+  detailed_route -top_routing_layer $max_routing_layer -output_drc $out_dir/violations.rpt -verbose 1
+}
+
+# REPAIR
+# The SRAM inputs and the tile edges have hold paths that only extracted wires
+# price well, so hold is repaired once more on them, with the hold delay cells
+# freed as in the clock tree stage. The fillers give way to the new cells first.
+set hold_margin 5
+if {[catch {extract_parasitics -ext_model_file $rcx_rules} message]} {
+  puts "Repair: not done, the layout cannot be extracted ($message)"
+} else {
+  remove_fillers
+  set cell_count [llength [[ord::get_db_block] getInsts]]
+  unset_dont_use [get_lib_cells */HB*]
+  repair_routed_hold $hold_margin $rcx_rules $max_routing_layer
+  set_dont_use [get_lib_cells */HB*]
+  puts "Repair: [expr {[llength [[ord::get_db_block] getInsts]] - $cell_count}] cells added"
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+}
+
+# CHECKS
+# Violations are reported here and judged by the sign-off's layout checks.
+global_connect
+check_placement -verbose
+check_supplies {VDD VSS} 1
+if {[catch {check_route $out_dir} message]} {
+  puts "Route: $message"
+}
+
+write_db $out_dir/repaired.odb
+write_def $out_dir/repaired.def
+write_verilog $out_dir/repaired.v
+
+# TIMING
+if {[catch {extract_parasitics -ext_model_file $rcx_rules} message]} {
+  puts "Route: no extraction, timing from placement estimates ($message)"
+  estimate_parasitics -placement
+} else {
+  write_spef $out_dir/repaired.spef
+  read_spef $out_dir/repaired.spef
+}
+check_constrained $out_dir/constraints.rpt
+source flow/common/report.tcl
