@@ -260,6 +260,12 @@ include flow/jec_top/jec_top.mk
 include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
+# Every level from a clean build to GDS, the sign-off command on each, flat
+# timing and the project's own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
 .PHONY: ci
 ci:
 	bash scripts/ci.sh

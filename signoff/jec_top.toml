@@ -1,9 +1,16 @@
-include = "signoff/jec_top.limits.toml"
+include = ["signoff/jec_top.limits.toml", "signoff/jec_top.sources.toml"]
 design = "designs/jec_top.json"
 
 [files]
 synth = "build/jec_top/synth/jec_top.v"
-def = "build/jec_top/place/placed.def"
+def = "build/jec_top/repair/repaired.def"
+gds = "build/jec_top/gds/jec_top.gds"
+
+# The static drop is fed at the bumps only. Their feed points come from the
+# floorplan, and the committed copy must equal the built one.
+[[rebuilt]]
+committed = "signoff/jec_top.sources.toml"
+built = "build/jec_top/floorplan/power_sources.toml"
 
 # MODES
 [[mode]]
