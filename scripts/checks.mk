@@ -6,7 +6,7 @@ CHECKS_DIR := $(BUILD)/checks
 # Each check reads the latest stage that a level has reached. The flows are
 # not run from here, so a stage that is missing or stale is not rebuilt.
 TILE_STAGES := repair/repaired route/routed groute/groute cts/cts place/placed
-TOP_STAGES := route/routed groute/groute place/placed
+TOP_STAGES := repair/repaired route/routed groute/groute cts/cts place/placed
 CHECK_TILE_STAGE := $(firstword $(foreach stage,$(TILE_STAGES),$(if $(wildcard $(TILE_DIR)/$(stage).v),$(stage))))
 CHECK_TOP_STAGE := $(firstword $(foreach stage,$(TOP_STAGES),$(if $(wildcard $(TOP_DIR)/$(stage).v),$(stage))))
 CHECK_TILE_NETLIST ?= $(TILE_DIR)/$(CHECK_TILE_STAGE).v
@@ -14,11 +14,15 @@ CHECK_TILE_DEF ?= $(TILE_DIR)/$(CHECK_TILE_STAGE).def
 CHECK_TOP_NETLIST ?= $(TOP_DIR)/$(CHECK_TOP_STAGE).v
 CHECK_TOP_DEF ?= $(TOP_DIR)/$(CHECK_TOP_STAGE).def
 
-# The tile's wires come from its routed SPEF. The top's are estimated from
-# its placement until it is routed.
+# The tile's wires come from its routed SPEF. The top's come from its own
+# extracted SPEF once it is routed, and are estimated from its placement
+# before that.
 POWER_TILE_SPEF ?= $(firstword $(wildcard $(TILE_DIR)/repair/repaired.spef $(TILE_DIR)/route/routed.spef))
 POWER_TOP_DB ?= $(TOP_DIR)/$(CHECK_TOP_STAGE).odb
+POWER_TOP_SPEF ?= $(wildcard $(TOP_DIR)/$(CHECK_TOP_STAGE).spef)
 POWER_TOP_PARASITICS ?= -placement
+POWER_TOP_TREE := $(if $(filter place/placed,$(CHECK_TOP_STAGE)),0,1)
+POWER_TOP_WIRES := $(if $(POWER_TOP_SPEF),top extracted in $(POWER_TOP_SPEF),top estimated by $(POWER_TOP_PARASITICS) from $(POWER_TOP_DB))
 POWER_RUNS := workload quarter idle
 
 # Cell functions are the same at every corner.
@@ -54,9 +58,14 @@ check-scan: $(CHECK_CELLS)
 check-power: $(CHECK_CELLS)
 	test -n "$(POWER_TILE_SPEF)" || (echo "FAIL the tile has no routed SPEF"; false)
 	mkdir -p $(CHECKS_DIR)/power
-	$(TOP_VIEWS) LEVEL_DIR=$(TOP_FLOW) DB=$(POWER_TOP_DB) PARASITICS=$(POWER_TOP_PARASITICS) CLOCK_TREE_BUILT=0 \
-	  SPEF=$(CHECKS_DIR)/power/jec_top.spef $(call LAYOUT,$(TOP_FLOW)/parasitics.tcl,$(CHECKS_DIR)/power/top_spef.log) \
+ifneq ($(POWER_TOP_SPEF),)
+	cp $(POWER_TOP_SPEF) $(CHECKS_DIR)/power/jec_top.spef
+else
+	$(TOP_VIEWS) LEVEL_DIR=$(TOP_FLOW) DB=$(POWER_TOP_DB) PARASITICS=$(POWER_TOP_PARASITICS) \
+	  CLOCK_TREE_BUILT=$(POWER_TOP_TREE) SPEF=$(CHECKS_DIR)/power/jec_top.spef \
+	  $(call LAYOUT,$(TOP_FLOW)/parasitics.tcl,$(CHECKS_DIR)/power/top_spef.log) \
 	  || (tail -20 $(CHECKS_DIR)/power/top_spef.log; false)
+endif
 	SIMULATOR="$(CHECK_SIM)" python3 scripts/power_activity.py --netlists $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) \
 	  --models $(CHECK_CELLS) models/fakeram7_64x256.sv --bench-list tb/jec_top_tb.f \
 	  --runs $(POWER_RUNS) --out $(CHECKS_DIR)/power/activity | tee $(CHECKS_DIR)/power/activity.txt
@@ -67,7 +76,7 @@ check-power: $(CHECK_CELLS)
 	    $(call LAYOUT,scripts/power.tcl,$(CHECKS_DIR)/power/$$run.log) || tail -20 $(CHECKS_DIR)/power/$$run.log; \
 	done
 	python3 scripts/check_power.py --dir $(CHECKS_DIR)/power --runs $(POWER_RUNS) \
-	  --parasitics "tile $(POWER_TILE_SPEF), top estimated by $(POWER_TOP_PARASITICS) from $(POWER_TOP_DB)" \
+	  --parasitics "tile $(POWER_TILE_SPEF), $(POWER_TOP_WIRES)" \
 	  | tee $(CHECKS_DIR)/power/report.txt
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE

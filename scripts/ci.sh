@@ -35,8 +35,8 @@ step model python3 -m pytest -q model
 step documents bash -c 'for file in doc/*.rst runs/*.rst; do python3 -m docutils --halt=warning "$file" /dev/null || exit 1; done'
 
 # FUNCTION
-step tile-function signoff_step tile-function signoff/jec_tile.toml --only lock,design,bench,mutants
-step top-function signoff_step top-function signoff/jec_top.toml --only lock,design,bench,mutants
+step tile-function signoff_step tile-function signoff/jec_tile.toml --only lock,design,bench,coverage,mutants
+step top-function signoff_step top-function signoff/jec_top.toml --only lock,design,bench,coverage,mutants
 
 # TILE FLOW TO PLACEMENT
 step tile-flow make tile-place tile-check
