@@ -148,13 +148,14 @@ $(TOP_DIR)/check/floorplan.rpt: $(TOP_DIR)/check.inputs
 	cat $@
 
 # Fillers, detailed route on M2 to M7 and the route checks, then hold repair
-# on extracted wires. Routing takes eight threads.
+# on extracted wires. Routing takes eight threads, and only routing, so that
+# the earlier stages run at four whichever target asks for them.
 # The route starts from the global route even where it left overflow, which
 # top-groute reports and fails on, so that a first layout and its sign-off
 # show every miss.
 $(TOP_DIR)/route.inputs: $(TOP_DIR)/groute/groute.odb $(TOP_CORNER_VIEWS) $(TOP_SETUP) flow/common/corners.tcl \
   constraints/jec_top.sdc $(TOP_FLOW)/route.tcl tools/routing.tcl $(TOP_FLOW)/clock.tcl flow/common/report.tcl
-$(TOP_DIR)/route/routed.odb: TOOL_THREADS := 8
+$(TOP_DIR)/route/routed.odb: private TOOL_THREADS := 8
 $(TOP_DIR)/route/routed.odb: $(TOP_DIR)/route.inputs
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(TOP_LAYOUT)/route GROUTE_DB=$(TOP_DIR)/groute/groute.odb \
@@ -164,7 +165,7 @@ $(TOP_DIR)/route/routed.odb: $(TOP_DIR)/route.inputs
 
 $(TOP_DIR)/repair.inputs: $(TOP_DIR)/route/routed.odb $(TOP_CORNER_VIEWS) $(TOP_SETUP) flow/common/corners.tcl \
   constraints/jec_top.sdc $(TOP_FLOW)/repair.tcl tools/routing.tcl $(TOP_FLOW)/clock.tcl flow/common/report.tcl
-$(TOP_DIR)/repair/repaired.odb: TOOL_THREADS := 8
+$(TOP_DIR)/repair/repaired.odb: private TOOL_THREADS := 8
 $(TOP_DIR)/repair/repaired.odb: $(TOP_DIR)/repair.inputs
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(TOP_LAYOUT)/repair ROUTED_DB=$(TOP_DIR)/route/routed.odb ROUTED_SPEF=$(TOP_DIR)/route/routed.spef \
