@@ -37,10 +37,27 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_max_diameter 30
 puts "Clock: [expr {[llength [$block getInsts]] - $cell_count}] tree buffers"
 
-# Each SRAM takes the leaf net of the nearest register that a tree buffer
-# clocks directly, so it sees the registers' latency.
+# Each SRAM takes the leaf net of the nearest register that the clk tree
+# clocks through buffers alone, so it sees the registers' latency. A leaf
+# behind a clock gate would gate the SRAM's clock.
 proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc ungated {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} { set driver [$net_iterm getInst] }
+    }
+    if {$driver eq ""} {
+      return [expr {[lsearch -exact [lmap term [$net getBTerms] { $term getName }] clk] >= 0}]
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
 }
 foreach iterm $sram_clock_pins {
   lassign [center [[$iterm getInst] getBBox]] sram_x sram_y
@@ -57,7 +74,7 @@ foreach iterm $sram_clock_pins {
     if {$driver eq "" || ![string match BUF* [$driver getName]]} continue
     lassign [center [$inst getBBox]] x y
     set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    if {($best eq "" || $distance < $best_distance) && [ungated $net]} {
       set best $net
       set best_distance $distance
     }

@@ -177,9 +177,9 @@ set corner_west [expr {$sram_west_gap + $sram_width / 2.0}]
 set lower_corner_bottom [expr {[lindex $row_y 0] + $tile_height - $lower_channel / 2.0}]
 set upper_corner_top [expr {[lindex $row_y 3] + $upper_channel / 2.0}]
 lappend fences \
-  u_stream_reg_lower [list [list $strip_west $lower_corner_bottom $strip_east $notch_y] \
+  u_stream_reg_lower [list [list $strip_west $core_margin $strip_east $notch_y] \
     [list $corner_west $lower_corner_bottom $strip_west [expr {$sram_bottom - $macro_halo}]]] \
-  u_stream_reg_upper [list [list $strip_west $notch_y $strip_east $upper_corner_top] \
+  u_stream_reg_upper [list [list $strip_west $notch_y $strip_east [expr {$die_height - $core_margin}]] \
     [list $corner_west [expr {$sram_y + $macro_halo}] $strip_west $upper_corner_top]]
 
 foreach {unit boxes} $fences {

@@ -27,12 +27,10 @@ set block [ord::get_db_block]
 set cell_count [llength [$block getInsts]]
 # Hold is mended here with plain buffers, since the kit's delay cells are all
 # weak and one of them was once left driving a long wire into a tile.
-# Setup is repaired after hold, because hold buffers on the trunks' isolation
-# enables once cost the far trunk 50 ps.
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin 5
 repair_timing -setup
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/overflow.rpt -allow_congestion
 puts "Repair: [expr {[llength [$block getInsts]] - $cell_count}] cells added"
