@@ -27,8 +27,13 @@ set block [ord::get_db_block]
 set cell_count [llength [$block getInsts]]
 # Hold is mended here with plain buffers, since the kit's delay cells are all
 # weak and one of them was once left driving a long wire into a tile.
+# Functional mode holds scan_en at 0, so no repair had looked at its tree, and
+# sign-off read 1.3 ns slews on the 926 um net from its root. The case is
+# taken off while slew and load are repaired.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

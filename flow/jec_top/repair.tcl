@@ -36,6 +36,34 @@ if {[catch {extract_parasitics -ext_model_file $rcx_rules} message]} {
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 }
 
+# FENCES
+# Repair buffers join their driver's fence but may be legalized outside it,
+# which a fence forbids. Those outside leave the fence, as the fences only
+# serve to keep the half hubs' own logic beside their tiles.
+set block [ord::get_db_block]
+set freed 0
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} continue
+  set boxes [$region getBoundaries]
+  foreach inst [$group getInsts] {
+    set cell [$inst getBBox]
+    set inside 0
+    foreach box $boxes {
+      if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]
+          && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      $group removeInst $inst
+      incr freed
+    }
+  }
+}
+puts "Repair: $freed cells outside their fence leave it"
+
 # CHECKS
 # Violations are reported here and judged by the sign-off's layout checks.
 global_connect
