@@ -200,8 +200,10 @@ def main():
 
     verilator = shlex.split(os.environ.get("VERILATOR", "verilator"))
     netlists = []
-    for path in [args.netlist] + ([args.tile_netlist] if args.tile_netlist else []):
-        copy = os.path.join(args.out, os.path.basename(path))
+    # Both levels' netlists may share a file name (repaired.v), so each copy
+    # carries its place in the list.
+    for index, path in enumerate([args.netlist] + ([args.tile_netlist] if args.tile_netlist else [])):
+        copy = os.path.join(args.out, f"{index}_{os.path.basename(path)}")
         renamed = legal_copy(path, copy)
         if renamed:
             print(f"note: {renamed} instances in {path} share a net's name and are renamed for simulation")

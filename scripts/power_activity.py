@@ -193,9 +193,11 @@ def main():
     # NETLISTS
     modules = {}
     copies = []
-    for path in args.netlists:
+    # Both levels' netlists may share a file name (repaired.v), so each copy
+    # carries its place in the list.
+    for index, path in enumerate(args.netlists):
         modules.update(read_netlist(path))
-        copy = os.path.join(args.out, os.path.basename(path))
+        copy = os.path.join(args.out, f"{index}_{os.path.basename(path)}")
         renamed = legal_copy(path, copy)
         if renamed:
             print(f"note: {renamed} instances in {path} share a net's name and are renamed for simulation")
