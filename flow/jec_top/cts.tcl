@@ -30,11 +30,13 @@ foreach inst [$block getInsts] {
 # and the port budgets, which count from the mean arrival, lost that much.
 # Each tile's clock pin is a short M3 stub in its pin field, and a leaf that
 # served three tiles reached them over 450 ps slews once globally routed, so
-# no leaf cluster spans more than 30 um.
+# no leaf cluster spans more than 30 um. Leaves of 64 pins aimed at 37.5 ps
+# reached 96 ps at TT once routed, against sign-off's 60 ps, so they drive
+# 24 pins at most and aim at 30 ps.
 set cell_count [llength [$block getInsts]]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 40 \
-  -sink_clustering_max_diameter 30
+  -sink_clustering_max_diameter 30 -sink_clustering_size 24 -max_slew 30
 puts "Clock: [expr {[llength [$block getInsts]] - $cell_count}] tree buffers"
 
 # Each SRAM takes the leaf net of the nearest register that the clk tree
