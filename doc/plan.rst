@@ -390,12 +390,30 @@ Top
   stream register between their pins and the tiles. The candidate pins are on
   the west edge, clocks, resets, scan and AHB-Lite on the south edge, and the
   results on the notch's east-facing edge beside the output stage.
+* Each trunk's stream register is fenced in the west band, in the strip
+  between the SRAMs' pins and column 0's fence and in the corner beyond the
+  SRAM stack next to its own row channel.
 * Each half hub is fenced in its row channel beside its tiles, with stubs in
   the near halves of the column channels on either side. The output stage is
   fenced at the east end of the upper channel. Channel fill is 19.9% (lower)
   and 27.4% (upper) at placement, against 58%.
 * The top routes signals on M2 to M7. The trunks run east-west on M6 over the
   tile rows beside each row channel, and M8 and M9 carry only power.
+
+Clock trees
+~~~~~~~~~~~
+
+The tile's tree starts at its root gate and runs through its stage gates. The
+top's clk tree reaches the tiles' clock pins and the top's registers, and
+takes each tile's own insertion delay (110 to 134 ps at SS) from its timing
+view, so a tile's registers are balanced with the half hubs that feed them.
+The tree is built to a skew of 40 ps, because the port budgets count from the
+mean arrival and the registers behind the half hubs' stream gates otherwise
+came 260 ps after the rest. No leaf cluster spans more than 30 um, since each
+tile's clock pin is a short M3 stub in its pin field. The SRAMs are taken off
+the clock while the tree is built and then hung on the leaf of the nearest
+register that a tree buffer drives, so that they see the registers' latency.
+hclk has a tree of its own.
 
 Power grid
 ~~~~~~~~~~
@@ -421,3 +439,34 @@ load-independent term, so each half hub loads it only while its group needs
 it, the trunks are isolated past group 0, and every tile gates its clock root
 and stages. The SRAMs have only a typical view, so any figure that includes
 them is an estimate.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that gave each trunk its own stream register
+(9d930bc). From then on an RTL change needs a reason from a report, a review
+or a failing test, and its commit names that reason. The outlines are fixed
+with the RTL:
+
+============== =============================== ==================================
+Outline        Size                            Derivation
+============== =============================== ==================================
+Tile core      44.388 x 44.280 um              1,139.7 um2 of synthesized cells at
+                                               58% utilization, on the site and
+                                               row grid (822 sites by 164 rows)
+Tile           46.548 x 46.440 um              core plus a 1.08 um margin
+Die            373.680 x 239.760 um, an L      width: the notch's west edge at
+               notched from x = 224.208 um     0.6 W lies in the middle of the
+               and y = 119.880 um              channel between columns 2 and 3,
+                                               behind a 45 um west band and
+                                               columns at a 58.32 um pitch
+                                               (11.772 um channels); height: four
+                                               rows with row channels of 11.88,
+                                               10.26 and 11.88 um and 10 um
+                                               margins, which puts the notch's
+                                               south edge at 0.5 H in the middle
+                                               channel
+============== =============================== ==================================
+
+Both outlines follow from the tile's synthesized area, so a change of the
+tile's logic would move them, and that is what the freeze prevents.
