@@ -8,22 +8,23 @@ are from the sign-off command, (pl) from placement where the row's stage gave
 none; the rest are the flow's own reports. The record of each run gives its
 reports and what it left unchecked.
 
-=== ===== ========================== ========== ====== ============= ======== ====== ================= =======
-Run Level Stage reached              WNS ps     TNS ps Hold ps       Overflow DRC    Area              Commit
-=== ===== ========================== ========== ====== ============= ======== ====== ================= =======
-r01 tile  trial synthesis, depth 3-5 -63        n/a    n/a           n/a      n/a    12,525 cells at 5 86e579a
-r02 tile  placement, scan, depth 5   +22.5      0      +10.4 (SS)    n/a      n/a    1,947 um2, 70.0%  572c7fd
-r03 tile  clock tree, depth 5        +24.3      0      +4.5 (FF)     n/a      n/a    2,078 um2, 74.7%  92067a4
-r03 tile  global route, depth 5      +5.7       0      +4.8 (FF)     0        n/a    2,078 um2, 74.7%  92067a4
-r04 top   placement, tile views, d5  +72.5      0      +4.4 (SS)     n/a      n/a    channels 26%, 33% 92067a4
-r10 tile  routed, hold repaired, d5  +27.4 (so) 0      +6.1 (FF, so) 0        0      2,090 um2, 75.1%  4534379
-r05 top   global route, scan, d5     +72.3 (pl) 0      +15.7 (SS)    95,060   n/a    416.9 x 274.3 um  5ac37cd
-r06 top   global route, depth 4      -113.4     -415   +19.1 (SS)    275      n/a    373.7 x 239.8 um  3f89fdb
-r06 tile  routed, hold repaired, d4  +19.8      0      +6.4 (SS)     0        0      1,439 um2, 73.8%  3f89fdb
-r11 tile  SIGNOFF PASS, depth 4      +27.8 (so) 0      +8.4 (FF, so) 0        0      1,439 um2, 73.8%  1fa041b
-r12 top   global route, split trunks -80.1      -335   +23.3 (SS)    1        n/a    373.7 x 239.8 um  9d930bc
-r13 top   global route, run D        -62.2      -118   -8.4 (FF)     2        n/a    373.7 x 239.8 um  trial
-r13 top   global route, run E        -7.7       -8     +4.4 (FF)     10       n/a    373.7 x 239.8 um  c5a4e81
-r13 top   detailed route, run D      n/a        n/a    n/a           2        5,524  373.7 x 239.8 um  trial
-r14 top   whole sign-off, run E      +62.4 (so) 0      -2.0 (FF, so) 10       11,225 373.7 x 239.8 um  c5a4e81
-=== ===== ========================== ========== ====== ============= ======== ====== ================= =======
+=== ===== ========================== =========== ====== ============= ======== ====== ================= =======
+Run Level Stage reached              WNS ps      TNS ps Hold ps       Overflow DRC    Area              Commit
+=== ===== ========================== =========== ====== ============= ======== ====== ================= =======
+r01 tile  trial synthesis, depth 3-5 -63         n/a    n/a           n/a      n/a    12,525 cells at 5 86e579a
+r02 tile  placement, scan, depth 5   +22.5       0      +10.4 (SS)    n/a      n/a    1,947 um2, 70.0%  572c7fd
+r03 tile  clock tree, depth 5        +24.3       0      +4.5 (FF)     n/a      n/a    2,078 um2, 74.7%  92067a4
+r03 tile  global route, depth 5      +5.7        0      +4.8 (FF)     0        n/a    2,078 um2, 74.7%  92067a4
+r04 top   placement, tile views, d5  +72.5       0      +4.4 (SS)     n/a      n/a    channels 26%, 33% 92067a4
+r10 tile  routed, hold repaired, d5  +27.4 (so)  0      +6.1 (FF, so) 0        0      2,090 um2, 75.1%  4534379
+r05 top   global route, scan, d5     +72.3 (pl)  0      +15.7 (SS)    95,060   n/a    416.9 x 274.3 um  5ac37cd
+r06 top   global route, depth 4      -113.4      -415   +19.1 (SS)    275      n/a    373.7 x 239.8 um  3f89fdb
+r06 tile  routed, hold repaired, d4  +19.8       0      +6.4 (SS)     0        0      1,439 um2, 73.8%  3f89fdb
+r11 tile  SIGNOFF PASS, depth 4      +27.8 (so)  0      +8.4 (FF, so) 0        0      1,439 um2, 73.8%  1fa041b
+r12 top   global route, split trunks -80.1       -335   +23.3 (SS)    1        n/a    373.7 x 239.8 um  9d930bc
+r13 top   global route, run D        -62.2       -118   -8.4 (FF)     2        n/a    373.7 x 239.8 um  trial
+r13 top   global route, run E        -7.7        -8     +4.4 (FF)     10       n/a    373.7 x 239.8 um  c5a4e81
+r13 top   detailed route, run D      n/a         n/a    n/a           2        5,524  373.7 x 239.8 um  trial
+r14 top   whole sign-off, run E      +62.4 (so)  0      -2.0 (FF, so) 10       11,225 373.7 x 239.8 um  c5a4e81
+r15 top   whole sign-off, ba6c034    -111.9 (so) -678   +3.1 (so)     0        9,637  373.7 x 239.8 um  ba6c034
+=== ===== ========================== =========== ====== ============= ======== ====== ================= =======

@@ -12,61 +12,77 @@ slave on a 400 MHz fabric clock.
 
 ![Placed top: sixteen tiles, the SRAMs in the west band and the half hubs in the row channels](runs/jec_top_placed.png)
 
-The picture is the placed top (373.7 x 239.8 um, run r06), with the tiles as
-blocks and the top's own cells in the west band and the channels. It is made
-by `make pictures` (scripts/small_picture.py) from the placed database.
+The picture is the placed top (373.7 x 239.8 um, run r15), with the
+tiles as blocks and the top's own cells in the west band and the channels. It
+is made by `make pictures` (scripts/small_picture.py) from the placed database.
 
 ## Targets
 
 The design is **not signed off**. The tile partition `jec_tile` is signed off
-(SIGNOFF PASS, run r11). The top `jec_top` is placed at the real clock, but its
-global route still overflows, so it has no routed database and no whole
-sign-off run. Figures come from commit `1fa041b` and name the run that made
-them (records in runs/); "so" marks a figure of the sign-off command.
+(SIGNOFF PASS, runs r11 and r15). The top `jec_top` is routed to a GDS and
+has had whole sign-off runs, but its detailed route leaves thousands of
+router violations, so it fails. The top's figures come from its layout at
+commit `ba6c034` (run r15), the tile's from r11, whose whole run was repeated on that commit with the same
+verdict. Each figure names the run that made it (records in runs/); "so"
+marks a figure of the sign-off command.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS | 0.941 ns | tile +27.8 ps (so); top +63.3 ps placed, -113.4 ps at global route | r11, r06 | tile met, top open |
-| Hold, also at FF | 8 ps uncertainty | tile +8.4 ps at FF (so); top +19.4 ps at SS placed | r11, r06 | tile met, top open |
-| Setup uncertainty and 5% OCV | 28 ps | in every SDC and report | | in place |
-| Candidate input delay | 0.376 ns | in the SDC, met at placement | r06 | open |
-| Result output delay | 0.329 ns | in the SDC, met at placement | r06 | open |
-| AHB-Lite delays | 1.375 ns both ways | in the SDC, met at placement | r06 | open |
-| Tile utilization | 58% | 57.99% (synthesized cell area over core) | r06 | met |
-| Channels between tiles | at most 12 um | 11.77 um columns; 11.88, 10.26, 11.88 um rows | r06 | met |
-| Channel fill | at most 58% | 19.9% lower, 27.4% upper at placement | r06 | met at placement |
-| Latency | at most 44 cycles, equal for every tile | 35 cycles, spread 0 | bench workload | met in RTL simulation |
-| Throughput | 16 candidates per crossing of 26.6 cycles | 16 per crossing at 26.48 cycles | bench workload | met in RTL simulation |
-| SLVT share | at most 35% of cells | top 0.1% placed; tile 1.1% at depth 5 | r06, r03 | met at placement |
-| Flops behind clock gates | at least 90% | every tile flop; top 98.75% after synthesis at depth 5 | r02, r04 | met |
-| Idle power | at most 16% of full load | 0.85% (`make check-power`; top clocks ideal, top wires estimated, so optimistic) | check-power | open until the top is routed |
-| Quarter-load power | at most 45% of full load | 30.4% (35.2% with the SRAMs at their typical-only figures, an estimate) | check-power | open until the top is routed |
-| Static IR drop | 2% per rail (tile 0.5%, top 1.5%) | tile 0.46% (so); top below 1% by the flow's estimate at depth 5 (SRAMs at 5 mW, an estimate) | r11, r05 | tile met, top open |
+| Core clock at SS | 0.941 ns | tile +27.8 ps (so); top -111.9 ps (so), 16 endpoints of the lower trunk to group 3 | r11, r15 | tile met, top open |
+| Hold, also at FF | 8 ps uncertainty | tile +8.4 ps at FF (so); top +3.1 ps at its worst corner (so) | r11, r15 | tile met; top met on a layout with shorts |
+| Setup uncertainty and 5% OCV | 28 ps | in every SDC, checked by sign-off at both levels | r11, r15 | in place |
+| Candidate input delay | 0.376 ns | in the SDC; the top's ports are inside its slack | r15 | open with the top's slack |
+| Result output delay | 0.329 ns | in the SDC; the top's ports are inside its slack | r15 | open with the top's slack |
+| AHB-Lite delays | 1.375 ns both ways | in the SDC; the top's ports are inside its slack | r15 | open with the top's slack |
+| Tile utilization | 58% | 57.99% (synthesized cell area over core) | make checks, r15 | met |
+| Channels between tiles | at most 12 um | 11.77 um columns; 11.88, 10.26, 11.88 um rows; fill 19.8% and 25.4% | make checks, r15 | met |
+| Outline at RTL freeze | fixed | tile 46.548 x 46.440 um, die 373.680 x 239.760 um (doc/plan.rst, RTL freeze) | | declared |
+| Latency | at most 44 cycles, equal for every tile | 35 cycles, spread 0 (so) | r15 | met |
+| Throughput | 16 candidates per crossing of 26.6 cycles | 16 per crossing at 26.48 cycles, 0.604 a cycle (so) | r15 | met |
+| SLVT share | at most 35% of cells | 1.67% of all cells (tile 1.67%, top 1.68%) | make checks, r15 | met |
+| Flops behind clock gates | at least 90% | 99.45% of all flops (tile 100%, top 98.1%) | make checks, r15 | met |
+| Idle power | at most 16% of full load | 1.75%, and 7.54% with the SRAMs at their typical-only figures (an estimate); the top's wires estimated from placement, since its layout cannot be extracted | make checks, r15 | met on estimates |
+| Quarter-load power | at most 45% of full load | 33.94%, and 38.32% with the SRAMs at their typical-only figures (an estimate) | make checks, r15 | met on estimates |
+| Static IR drop | 2% per rail (tile 0.5%, top 1.5%) | tile 0.46% (so); top 2.06% VDD and 3.09% VSS fed at the bumps (so) | r11, r15 | tile met, top open |
+| Routing, DRC and LVS | clean | tile clean (so); top 9,637 router violations left by the flow, 1,184 shorts (so) | r11, r15 | tile met, top open |
 | Tile size | planned 20,000 cells | 8,040 at depth 4, nearest depth whose top routes | r06 | recorded |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the reference model, the RTL of both levels,
-the testbench with all twelve runs passing and the mutant checks passing at
-both levels, and the tile partition, signed off at depth 4 with 100% line and
-branch coverage (r11). The top flow reaches placement with scan at the real
-clock, and CI holds both levels to their constraints and floorplan there.
+Closed:
+
+* The specification (doc/), the reference model with its tests, the RTL of
+  both levels, frozen at 9d930bc with the outlines (doc/plan.rst, RTL
+  freeze), and the self-checking testbench with twelve runs, which pass with
+  100% line and branch coverage and the mutant bars at both levels.
+* The review cases of the plan, including the second reading's stale-lane and
+  fabric-reset cases (doc/design_review.rst), each with its covering run.
+* The tile partition: SIGNOFF PASS on its routed GDS (r11, repeated for r15
+  after the top's GDS merge streamed it again).
+* The targets that do not depend on the top's layout: utilization, channels,
+  outline, latency, throughput, SLVT share and clock gating.
 
 Open:
 
-* Review finding BU-1: the top's global route leaves 275 gcells over
-  capacity at depth 4 (95,060 at depth 5), around the middle channel where it
-  meets the column channels beside columns 1 and 2, and its global-route
-  timing is -113.4 ps before repair. Detailed routing, GDS and the whole
-  sign-off of the top have not been run, so the top's timing at FF, its IR
-  drop and its power are not measured.
-* The project's own checks (`make checks`: four-state outputs after reset,
-  scan shift through all 24 chains, power ratios, targets) pass on the placed
-  top, but the power figures use ideal top clocks and placement wires. The
-  top's scan_en buffers carry the names of the nets they drive, which a
-  simulator refuses; the scan check renames them in a copy, and the flow
-  still has to be fixed. Flat timing after routing is not run.
+* The top's detailed route. Every run of it has left thousands of router
+  violations, mostly shorts on M6 and M7 over the tiles and cut spacing on
+  V6, where the stream, candidate and hub buses meet the tiles' pin edges.
+  Three layouts were routed in detail (r13 to r15), leaving 5,524, 11,225
+  and 9,637 violations. With shorts in the layout the flow cannot extract
+  it, so the top's hold repair on extracted wires, its flat timing and its
+  power on extracted wires have not been run, and the whole sign-off fails
+  (the items are in signoff/pending).
+  Review finding BU-1 is therefore still open at detailed route, although
+  the global route now leaves no overflow.
+* Also open, each in signoff/pending with its figure: setup on the lower trunk
+  from its isolation enable to group 3 (-111.9 ps over about 300 um), the
+  top's static drop at the die's edges where no bump lies wholly on the die,
+  clock slew at 75 registers, the 1.44 ns slew of the scan enable's root net,
+  and 21 hold buffers that straddle two fences. Flat timing (`make top-flat`)
+  fails on the routed top for want of its extracted parasitics.
 * The tile is 8,040 cells against the planned 20,000 (r01, r06).
+* The sign-off command's record of the top (runs/signoff.csv) is written
+  only once the top passes.
 
 ## Building and testing
 
@@ -74,18 +90,41 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, the function checks of the sign-off command
-(lock, design, bench and mutants) at both levels, the tile and top flows to
+It runs the model's tests, the function checks of the sign-off command (lock,
+design, bench, coverage and mutants) at both levels, the tile and top flows to
 placement with their checks, the equivalence proof of the placed tile, and the
-early sign-off of both placed levels. `make tile-views` builds the routed tile
-and its views, `make top-place` and `make top-groute` the top, `make pictures`
-the pictures; build/ may be a link to a cache folder.
+early sign-off of both placed levels.
+
+    make signoff
+
+builds both levels from a clean build folder to GDS, runs the sign-off command
+on the tile and then on the top, then flat timing (`make top-flat`) and the
+project's own checks (`make checks`), and fails unless every verdict is
+SIGNOFF PASS and every own check passes. The layouts and the two sign-off
+runs take several hours.
+`make tile-views` builds the routed tile and its views, `make top-groute`,
+`make top-route` and `make top-gds` the top's stages, and `make pictures` the
+pictures; build/ may be a link to a cache folder.
 
 The project needs the sign-off command `signoff`, Verilator, OpenROAD, KLayout,
-Python 3 with pytest (and Pillow for the pictures), and the synthesis, layout,
-equivalence and simulation tools named in tools/README.rst, which says which
-tool runs each step. The ASAP7 platform
-is read from `$FLOW_HOME/platforms/asap7`.
+Python 3 with pytest and docutils (and Pillow for the pictures), and the
+synthesis, layout, equivalence and simulation tools named in tools/README.rst,
+which says which tool runs each step. The ASAP7 platform is read from
+`$FLOW_HOME/platforms/asap7`.
+
+## Own checks
+
+The sign-off command makes every check of the requirements but these, which
+the project's own scripts make (`make checks`, `make top-flat`); each was seen
+to fail on a bad input:
+
+| Check | Script | Result |
+|---|---|---|
+| Four-state simulation: no control output unknown after reset | scripts/check_xprop.py (`make check-xprop`) | pass on the RTL of both levels |
+| Scan shift through every chain | scripts/check_scan.py (`make check-scan`) | pass on the routed netlists: the tile's chain of 1,338 flops, the top's 24 chains of 30,104 flops in all |
+| Standard-cell power at TT, idle and quarter-load ratios | scripts/power_activity.py, scripts/power.tcl, scripts/check_power.py (`make check-power`) | pass: 1.75% and 33.94% (r15), with the top's wires estimated from placement |
+| Targets the command does not measure: utilization, channels, fill, SLVT share, gated flops, latency | scripts/check_targets.py (`make check-targets`) | pass (r15) |
+| Flat timing across the hierarchy, both modes at SS and FF | scripts/flat_timing.tcl (`make top-flat`) | fails on the routed top, because it needs the top's extracted parasitics, which extraction refuses while the layout has shorts; at the clock tree stage +19.8 ps of setup at SS and -4.9 ps of hold at FF (r15) |
 
 ## Layout of the repository
 
@@ -100,7 +139,7 @@ is read from `$FLOW_HOME/platforms/asap7`.
 | constraints/ | SDC by level and mode |
 | flow/ | layout scripts, common and per level |
 | tools/ | tool command lines, synthesis script and tool notes |
-| signoff/ | sign-off configurations and the specification's limits |
+| signoff/ | sign-off configurations, the specification's limits, the open items |
 | designs/ | design descriptions for the sign-off command |
-| scripts/ | floorplan checks and other own checks |
-| runs/ | run table, run records and pictures |
+| scripts/ | floorplan checks and the other own checks |
+| runs/ | run table, run records, sign-off excerpts and pictures |
