@@ -5,7 +5,10 @@ One row for each run that decided something. Slack is at SS (setup) and at
 the corner named (hold), with 5% OCV and 28 ps of setup uncertainty. Area is
 the standard-cell area and the utilization of the core. Figures marked (so)
 are from the sign-off command, (pl) from placement where the row's stage gave
-none; the rest are the flow's own reports. The record of each run gives its
+none, and (gr) from the repaired global route where the detailed route could
+not be extracted; the rest are the flow's own reports. DRC counts the
+router's violations left at the end of the flow. Rows marked "trial" were run
+from the working tree between commits. The record of each run gives its
 reports and what it left unchecked.
 
 === ===== ========================== =========== ====== ============= ======== ====== ================= =======
@@ -27,4 +30,5 @@ r13 top   global route, run E        -7.7        -8     +4.4 (FF)     10       n
 r13 top   detailed route, run D      n/a         n/a    n/a           2        5,524  373.7 x 239.8 um  trial
 r14 top   whole sign-off, run E      +62.4 (so)  0      -2.0 (FF, so) 10       11,225 373.7 x 239.8 um  c5a4e81
 r15 top   whole sign-off, ba6c034    -111.9 (so) -678   +3.1 (so)     0        9,637  373.7 x 239.8 um  ba6c034
+r16 top   route, thinner straps      +29.1 (gr)  0      +9.2 (FF, gr) 1        3,673  373.7 x 239.8 um  trial
 === ===== ========================== =========== ====== ============= ======== ====== ================= =======

@@ -73,7 +73,10 @@ Open:
   power on extracted wires have not been run, and the whole sign-off fails
   (the items are in signoff/pending).
   Review finding BU-1 is therefore still open at detailed route, although
-  the global route now leaves no overflow.
+  the global route now leaves no overflow. A trial with half the M6 and M7
+  straps (r16) routed to 3,673 violations and met timing at global route,
+  but raised the static drop that already misses its share at the die's
+  edges, so it is not in the flow.
 * Also open, each in signoff/pending with its figure: setup on the lower trunk
   from its isolation enable to group 3 (-111.9 ps over about 300 um), the
   top's static drop at the die's edges where no bump lies wholly on the die,
