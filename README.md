@@ -104,7 +104,9 @@ builds both levels from a clean build folder to GDS, runs the sign-off command
 on the tile and then on the top, then flat timing (`make top-flat`) and the
 project's own checks (`make checks`), and fails unless every verdict is
 SIGNOFF PASS and every own check passes. The layouts and the two sign-off
-runs take several hours.
+runs take several hours. It has not yet been run end to end in one call:
+for r15 its parts were run in turn (`make top-gds`, the two sign-off runs,
+`make checks` and `make top-flat`).
 `make tile-views` builds the routed tile and its views, `make top-groute`,
 `make top-route` and `make top-gds` the top's stages, and `make pictures` the
 pictures; build/ may be a link to a cache folder.
