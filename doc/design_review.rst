@@ -46,9 +46,10 @@ LM-5     medium   a swap after lane 7 of tree 23 applied     a commit's target i
                                                              pending change no later than any commit
 BU-1     high     buses crossed a tile on M7 and did not     trunks and half hubs in the channels         top global route without overflow
                   fit at depth 5                             between rows 0 and 1 and rows 2 and 3,       at the chosen depth (``make
-                                                             rows 1 and 3 mirrored, and depth 4 set       top-groute``, still open: 275
-                                                             after depth 5 overflowed by 95,060 gcells    gcells at depth 4), top floorplan
-                                                                                                          check (pin sides, orientation)
+                                                             rows 1 and 3 mirrored, depth 4 set after     top-groute``, met in r15), top
+                                                             depth 5 overflowed by 95,060 gcells, and     floorplan check (pin sides,
+                                                             one stream register and candidate copy for   orientation); the detailed route
+                                                             each half of the die                         is still open (r15, r16)
 BU-2     medium   the middle channel needed 59% fill for     no spine stage, hubs in the row channels,    channel fill from the placed top
                   a spine stage, three hubs and the output   channel fill at most 58%                     (top floorplan check)
                   register
