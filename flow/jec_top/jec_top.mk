@@ -45,7 +45,7 @@ $(TOP_NETLIST): $(TOP_DIR)/synth.inputs
 
 # Outline, tiles, SRAMs, fences, taps, pins, power grid and bumps
 $(TOP_DIR)/floorplan.inputs: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_SETUP) constraints/jec_top.sdc \
-  $(addprefix $(TOP_FLOW)/,floorplan.tcl pins.tcl pdn.tcl scan.tcl fences.tcl) flow/common/scan.tcl
+  $(addprefix $(TOP_FLOW)/,floorplan.tcl pins.tcl pdn.tcl rail_check.tcl scan.tcl fences.tcl) flow/common/scan.tcl
 $(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/floorplan.inputs
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(TOP_LAYOUT)/floorplan NETLIST=$(TOP_NETLIST) \

@@ -12,8 +12,79 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.5
+
+# M5 straps of each rail repeat ten times a column pitch, so that every column
+# channel has the same ones, and each rail has further straps near the edges
+# of every column channel and of the core. The rows in a column channel end
+# at the tiles' halos and take current only from the M5 straps across them.
+# At a pitch of 5.4 um, which the column pitch is no multiple of, the rails of
+# some channels ran up to 5.3 um from their last strap to a tile's halo, and
+# the static drop peaked there, at clusters of clock buffers, at 12.5 mV (VDD)
+# and 15.1 mV (VSS) against a mean under 2 mV (run r19). Positions in a
+# channel count from its west edge, and pdngen's offsets from the core's. The
+# VDD strap at 4.916 um serves the channel between columns 2 and 3 above the
+# notch, where the core ends 5.076 um from that edge.
+set column_pitch [expr {[lindex $column_x 1] - [lindex $column_x 0]}]
+set channel_west [expr {[lindex $column_x 0] + $tile_width}]
+set channel_width [expr {$column_pitch - $tile_width}]
+set m5_pitch [expr {$column_pitch / 10.0}]
+set m5_width 0.12
+set m5_straps [list \
+  VDD 1.5 $m5_pitch VSS [expr {1.5 + $m5_pitch / 2.0}] $m5_pitch \
+  VSS 1.0 $column_pitch VDD 4.916 $column_pitch VDD [expr {$channel_width - 1.022}] $column_pitch]
+foreach {net position pitch} $m5_straps {
+  set offset [expr {fmod($channel_west + $position - $core_margin, $pitch)}]
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $pitch -offset $offset -nets $net
+}
+set core_right [expr {$die_width - $core_margin}]
+foreach {net x} [list VDD [expr {$core_margin + 0.5}] VSS [expr {$core_margin + 1.0}] \
+  VSS [expr {$core_right - 0.5}]] {
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $die_width -offset [expr {$x - $core_margin}] \
+    -number_of_straps 1 -nets $net
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.5
+
+# Each rail also has an M6 strap beside every tile row's edge, in the
+# channels and margins, unless the regular straps already put one within
+# 1 um of it. The rows next to a tile's halo were fed from M6 up to 4.4 um
+# away, through the M5 straps, and the south margin's top row read 12.6 mV
+# of drop at its clock buffers (run r20), the most of the top.
+set m6_width 0.288
+set m6_regular [lmap k [lsearch -all [lrepeat 100 x] x] { expr {$core_margin + 1.5 + 2.7 * $k} }]
+proc m6_free {y taken} {
+  foreach other $taken {
+    if {abs($y - $other) < 0.45} { return 0 }
+  }
+  return 1
+}
+set m6_edges {}
+foreach y $row_y {
+  lappend m6_edges [list [expr {$y - $macro_halo}] -1] [list [expr {$y + $tile_height + $macro_halo}] 1]
+}
+set m6_extra {}
+foreach edge $m6_edges {
+  lassign $edge edge_y side
+  set taken $m6_regular
+  foreach net {VDD VSS} {
+    # regular straps alternate VSS, VDD from the first
+    set near 0
+    foreach y $m6_regular index [lsearch -all $m6_regular *] {
+      if {($index % 2 == 1) == ($net eq "VDD") && abs($y - $edge_y) < 1.0 && ($y - $edge_y) * $side > 0} { set near 1 }
+    }
+    if {$near} continue
+    for {set step 0.3} {$step < 1.5} {set step [expr {$step + 0.05}]} {
+      set y [expr {$edge_y + $side * $step}]
+      if {[m6_free $y $taken]} break
+    }
+    lappend taken $y
+    lappend m6_extra $net $y
+  }
+}
+foreach {net y} $m6_extra {
+  add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $die_height -offset [expr {$y - $core_margin}] \
+    -number_of_straps 1 -nets $net
+}
+puts "Grid: [expr {[llength $m6_extra] / 2}] M6 straps beside the tile rows' edges"
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 3.0
@@ -51,6 +122,13 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
+
+# RAIL ENDS
+# Every row's rails must reach an M5 strap of their net within 1.5 um of each
+# end, except at the SRAMs' halos, where the rows are short and the SRAMs'
+# own straps stand near.
+source flow/jec_top/rail_check.tcl
+check_rail_ends $block $sram_master $macro_halo 1.5
 
 # BUMPS
 # Each rail has a square array of 16 um pads at a 40 um pitch on M9, and the
