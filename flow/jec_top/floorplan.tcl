@@ -120,15 +120,20 @@ swap_scan_flops $scan_twins $scan_enable
 # for the hub registers, the trunk isolation gates and their repeaters. At
 # depth 4 shorter stubs crowd the row channels and their pin fields: stubs of
 # three quarters and of a quarter of a tile left 833 and 3,100 gcells of
-# overflow at global route, against 275 with whole ones. The fences
-# must not overlap, so the upper hub of group 2 leaves the last stretch of its
-# channel to the output stage. They are inclusive, so repeaters and clock
-# buffers can still use the channels.
+# overflow at global route, against 275 with whole ones. The fences must not
+# overlap, so the upper hub of group 2 has no east stub: the output stage
+# takes the channel's end beyond its tiles. They are inclusive, so repeaters
+# and clock buffers can still use the channels.
 set lower_channel_box [list [expr {[lindex $row_y 0] + $tile_height + $macro_halo}] [expr {[lindex $row_y 1] - $macro_halo}]]
 set upper_channel_box [list [expr {[lindex $row_y 2] + $tile_height + $macro_halo}] [expr {[lindex $row_y 3] - $macro_halo}]]
 set stub_length $tile_height
-set output_stage_length 12.0
-set output_west [expr {$notch_x - $core_margin - $output_stage_length}]
+# The output stage (27 cells, 11 um2 in run r19) takes the end of the upper
+# channel east of column 2, between the tile's halo and the notch edge with
+# its result pins. A fence of 12 um there (r19) covered the last 7 um of the
+# pin field of tiles 10 and 11, so that group 2's hub registers for those
+# pins stood elsewhere, and the route left its worst knot of shorts beside
+# it.
+set output_west [expr {[lindex $column_x 2] + $tile_width + $macro_halo}]
 
 # Boxes of one fence: the row channel from left to right, and a stub in each
 # column channel whose tile edge is given, on the side away from that tile.
