@@ -22,14 +22,16 @@ foreach inst [$block getInsts] {
 # and the port budgets, which count from the mean arrival, lost that much.
 # Each tile's clock pin is a short M3 stub in its pin field, and a leaf that
 # served three tiles reached them over 450 ps slews once globally routed, so
-# no leaf cluster spans more than 30 um. Leaves of 64 pins aimed at 37.5 ps
+# leaf clusters span little. Leaves of 64 pins aimed at 37.5 ps
 # reached 96 ps at TT once routed, against sign-off's 60 ps, and leaves of
-# 24 pins reached 74 ps with the clock nets' wider spacing (run r18), so they
-# drive 16 pins at most and aim at 30 ps.
+# 24 pins reached 74 ps with the clock nets' wider spacing (run r18). Leaves
+# of 16 pins within 30 um still reached 84 ps at 73 hub registers under
+# their pins (run r19), whose leaf wires run along the crowded pin fields, so
+# a leaf drives 12 pins at most, within 20 um, and aims at 30 ps.
 set cell_count [llength [$block getInsts]]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 40 \
-  -sink_clustering_max_diameter 30 -sink_clustering_size 16 -max_slew 30
+  -sink_clustering_max_diameter 20 -sink_clustering_size 12 -max_slew 30
 puts "Clock: [expr {[llength [$block getInsts]] - $cell_count}] tree buffers"
 
 # Each SRAM takes the leaf net of the nearest register that the clk tree
@@ -106,8 +108,12 @@ read_checked_sdc $sdc_file
 # the ports, and each must lie within 5% of the period of that mean. The
 # output registers at the notch end a branch of their own, which came 67 ps
 # early in one run (r18) and 90 ps late in another, so after the tree the
-# earlier of the two groups, inputs or outputs, gets delay buffers in front of
-# its clock pins until the two means lie within 20 ps.
+# earlier of the two groups, inputs or outputs, gets a delay buffer in front
+# of its clock pins while the two means lie more than 25 ps apart. A buffer
+# adds about 60 ps at placement, and in run r19 four of them went back and
+# forth between the groups (25 ps apart at the start, 117.6 ps of port skew
+# at sign-off), so a step that does not bring the means closer is taken back
+# and ends the balance.
 estimate_parasitics -placement
 proc mean_arrival {pins} {
   set total 0.0
@@ -118,20 +124,37 @@ proc mean_arrival {pins} {
 }
 proc clock_pins {cells} {
   lmap cell $cells {
+    if {[string match ICG* [get_property $cell ref_name]]} continue
     set pin [get_pins -quiet [get_full_name $cell]/CLK]
     if {$pin eq "" || [get_full_name [get_property $pin clocks]] ne "clk"} continue
     set pin
   }
 }
+# Takes an inserted buffer out again: its loads go back on its input net.
+proc take_out_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
 set input_registers [clock_pins [get_cells {u_input_stage.* staged_rst_n*}]]
 set output_registers [clock_pins [get_cells {u_output_stage.*}]]
 set port_delay_cell BUFx4_ASAP7_75t_L
+set port_dead_band 25.0
+set input_mean [mean_arrival $input_registers]
+set output_mean [mean_arrival $output_registers]
 for {set step 1} {$step <= 4} {incr step} {
-  set input_mean [mean_arrival $input_registers]
-  set output_mean [mean_arrival $output_registers]
   puts [format "Clock: the %d input registers at %.1f ps on average, the %d output registers at %.1f ps" \
     [llength $input_registers] $input_mean [llength $output_registers] $output_mean]
-  if {abs($output_mean - $input_mean) <= 20.0} break
+  set before [expr {abs($output_mean - $input_mean)}]
+  if {$before <= $port_dead_band} break
   set early [expr {$output_mean < $input_mean ? $output_registers : $input_registers}]
   set loads [dict create]
   foreach pin $early {
@@ -139,11 +162,35 @@ for {set step 1} {$step <= 4} {incr step} {
   }
   set index 0
   dict for {net pins} $loads {
-    insert_buffer -load_pins $pins -buffer_cell $port_delay_cell \
-      -buffer_name port_clock_delay_${step}_[incr index] -net_name port_clock_delay_${step}_$index
+    set name port_clock_delay_${step}_[incr index]
+    insert_buffer -load_pins $pins -buffer_cell $port_delay_cell -buffer_name $name -net_name $name
   }
+  # insert_buffer appends a number to the names that it is given
+  set inserted [lmap inst [$block getInsts] {
+    if {![string match port_clock_delay_${step}_* [$inst getName]]} continue
+    $inst getName
+  }]
   estimate_parasitics -placement
+  set input_mean [mean_arrival $input_registers]
+  set output_mean [mean_arrival $output_registers]
+  if {abs($output_mean - $input_mean) >= $before} {
+    foreach name $inserted {
+      take_out_buffer $name
+    }
+    estimate_parasitics -placement
+    set input_mean [mean_arrival $input_registers]
+    set output_mean [mean_arrival $output_registers]
+    puts [format "Clock: step %d taken back, the means stay %.1f ps apart" $step \
+      [expr {abs($output_mean - $input_mean)}]]
+    break
+  }
 }
+set port_registers [concat $input_registers $output_registers]
+set port_mean [mean_arrival $port_registers]
+set port_spread [lindex [lsort -real -decreasing -index 0 [lmap pin $port_registers {
+  list [expr {abs([get_property $pin arrival_max_rise] - $port_mean)}] [get_full_name $pin]
+}]] 0]
+puts [format "Clock: port registers within %.1f ps of their mean arrival at placement, farthest %s" {*}$port_spread]
 
 # REPAIR
 # Setup is repaired at SS and hold at FF. The SRAM inputs need hold time at
