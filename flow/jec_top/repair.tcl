@@ -4,18 +4,24 @@ set session_db ROUTED_DB
 source flow/common/session.tcl
 set rcx_rules $platform_dir/rcx_patterns.rules
 source tools/routing.tcl
+source tools/eco.tcl
 
 # ROUTE AGAIN
 # Extraction refuses a layout with shorts. Where the route stage left some,
-# the router takes another turn on them before any repair.
+# the router takes another turn on them and then mends the markers that are
+# left where it can, before any repair.
 if {![file exists $::env(ROUTED_SPEF)]} {
   detailed_route -top_routing_layer $max_routing_layer -output_drc $out_dir/violations.rpt -verbose 1
+  puts "Route: [finish_markers] markers left after mending"
 }
 
 # REPAIR
 # The SRAM inputs and the tile edges have hold paths that only extracted wires
 # price well, so hold is repaired once more on them, with the hold delay cells
 # freed as in the clock tree stage. The fillers give way to the new cells first.
+# The same rounds mend slew and load on the extracted wires, with a tenth of
+# each limit in hand, since sign-off's extraction read 19 trunk repeaters
+# over the slew limit after a repair without margin (run r18).
 set hold_margin 5
 if {[catch {extract_parasitics -ext_model_file $rcx_rules} message]} {
   puts "Repair: not done, the layout cannot be extracted ($message)"
@@ -23,7 +29,7 @@ if {[catch {extract_parasitics -ext_model_file $rcx_rules} message]} {
   remove_fillers
   set cell_count [llength [[ord::get_db_block] getInsts]]
   unset_dont_use [get_lib_cells */HB*]
-  repair_routed_hold $hold_margin $rcx_rules $max_routing_layer
+  repair_routed $hold_margin $rcx_rules $max_routing_layer 10
   set_dont_use [get_lib_cells */HB*]
   puts "Repair: [expr {[llength [[ord::get_db_block] getInsts]] - $cell_count}] cells added"
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
