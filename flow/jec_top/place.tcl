@@ -82,14 +82,12 @@ proc cell_area {inst} {
 # the two pins (run r20), all 795 of them stood in one 46 um stretch of the
 # lower channel, and the route left its worst knot of violations at the pin
 # edges beside it, and the more so with the placer's buffers kept at the
-# pins (run r21, overflow at global route). Each now moves under the pin
-# nearer to it, so that they spread over both columns' pin fields.
+# pins (run r21, overflow at global route). Under the nearer pin (run r23),
+# 664 of them stood under column 3's, where the route left 44 of its last 53
+# violations. In pin order, they now alternate between the two columns.
 set two_columns [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
 proc pins_spread {xs} {
   expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}
-}
-proc nearer_to {here a b} {
-  expr {abs($a - $here) - abs($b - $here)}
 }
 proc hub_registers {block} {
   set registers [dict create]
@@ -122,6 +120,7 @@ if {[llength $removed_buffers]} {
 set candidates [dict create]
 dict for {group registers} [hub_registers $block] {
   set found {}
+  set two_column_registers {}
   foreach inst $registers {
     set xs [register_pins_x $inst]
     set inverters [lsort -unique [lmap cell $output_cells {
@@ -129,11 +128,18 @@ dict for {group registers} [hub_registers $block] {
       set cell
     }]]
     if {![llength $xs] || [llength $inverters] > 8} continue
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     if {[pins_spread $xs] > $two_columns} {
-      set here [lindex [$inst getLocation] 0]
-      set x [lindex [lsort -integer -command [list nearer_to $here] $xs] 0]
+      lappend two_column_registers [list $inst [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] $inverters]
+      continue
     }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    lappend found [list $inst [expr {$x - [[$inst getMaster] getWidth] / 2}] $inverters]
+  }
+  # In pin order, every other one goes under the west column's pin
+  set index 0
+  foreach register [lsort -integer -index 1 $two_column_registers] {
+    lassign $register inst west east inverters
+    set x [expr {[incr index] % 2 ? $west : $east}]
     lappend found [list $inst [expr {$x - [[$inst getMaster] getWidth] / 2}] $inverters]
   }
   dict set candidates $group $found
