@@ -112,3 +112,38 @@ CR-7     low      the bank enable registers, if gated with   the plan states tha
                   the groups, would miss the edge that       every cycle, as the RTL has them             quarter load (bench ``quarter``)
                   loads 0 and keep the trunk toggling
 ======== ======== ========================================== ============================================ ===================================
+
+The changes made after the release build r19 (the M5 straps of the
+channels, the output stage's fence at the end of the upper channel, the
+order in which hub registers are counted and moved, the clock leaves and the
+port register balance) were reviewed against the requirements and the
+changed plan alone. One fault and five judgements were reported.
+
+======== ======== ========================================== ============================================ ===================================
+Finding  Severity Failing case                               Fix                                          Covered by
+======== ======== ========================================== ============================================ ===================================
+RR-1     high     above the notch the channel between        a VDD strap at 4.916 um in every column      floorplan rail check (fails on
+                  columns 2 and 3 is 6.156 um wide, so VDD   channel and a strap of each rail near the    r19's floor plan at 4.85 um), top
+                  keeps one strap and its rails run 4.7 um   core's west and east edges, and the          static drop at sign-off
+                  past it beside the output stage, and the   floorplan stage checks that every row's
+                  core's west and east edges overhang too    rails reach a strap within 1.5 um of each
+                                                             end
+RR-2     medium   group 2's upper half hub has one stub, so  none: the registers whose pins lie nearest a top detailed route
+                  its registers left there all leave one end stub are the ones left there, at its mouth
+                  of its channel on M4
+RR-3     medium   the upper channel ends 0.3 points under    the cap is 50%, which leaves 56.9% at        floorplan check in CI
+                  the 58% at placement, which a small growth placement (r24), and the placement repeats
+                  of the enable tree or the repairs would    exactly at the pinned thread count
+                  break
+RR-4     medium   the balance compares the two groups'       the clock tree stage reports the largest     sign-off port skew
+                  means, while sign-off holds every port     distance of a port register from the mean of
+                  register within 47 ps of the mean of all   all of them
+                  of them, which the 604 input registers
+                  dominate
+RR-5     low      no run shows that leaves of 12 registers   the plan states one leaf rule, and the       sign-off clock slew at TT
+                  within 20 um meet 60 ps, and an SRAM's     SRAM's leaf gets the largest tree buffer
+                  clock pin joins a leaf after the tree
+RR-6     low      the row-channel M5 straps now stand at the none; whether the router reaches such pins  top detailed route
+                  same places over every tile's pin field    is judged by the route
+                  and may lie over M5 pins
+======== ======== ========================================== ============================================ ===================================

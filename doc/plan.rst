@@ -405,8 +405,13 @@ Top
   SRAM stack next to its own row channel.
 * Each half hub is fenced in its row channel beside its tiles, with stubs in
   the near halves of the column channels on either side. The output stage is
-  fenced at the east end of the upper channel. Channel fill is 19.9% (lower)
-  and 27.4% (upper) at placement, against 58%.
+  fenced at the east end of the upper channel, beyond column 2's tiles and
+  their halo, between them and the notch edge with the result pins (4.5 by
+  10.8 um for 27 cells). Group 2's upper half hub therefore has no east stub,
+  and its channel reaches the end of its tiles' pin field. In run r19 the
+  output stage's fence was 12 um long and covered the last 7 um of that pin
+  field, and the route left its worst knot of shorts there. Channel fill is
+  49.6% (lower) and 57.7% (upper) at placement in run r20, against 58%.
 * The top routes signals on M2 to M7. The trunks run east-west on M6 over the
   tile rows beside each row channel, and M8 and M9 carry only power.
 
@@ -428,18 +433,21 @@ hclk has a tree of its own.
 Every clock net keeps twice the usual wire spacing. The leaf nets to the
 half hubs run through the tiles' pin fields, where the neighbours of a clock
 wire are signal wires on every second track, and with the usual spacing they
-read 117 ps of slew at TT against 60 ps (run r15). A leaf drives at most 16
-registers, since leaves of 24 read up to 74 ps once routed (run r18), and a
-leaf that takes an SRAM's clock pin is driven by the largest tree buffer.
+read 117 ps of slew at TT against 60 ps (run r15). A leaf drives at most 12
+registers within 20 um, since leaves of 24 read up to 74 ps once routed
+(run r18) and leaves of 16 within 30 um up to 84 ps (run r19), and a leaf
+that takes an SRAM's clock pin is driven by the largest tree buffer.
 
 The port budgets count from the mean clock arrival at the port registers
 (the input stage and the output stage), and each of them must lie within 5%
 of the period of that mean. The output stage at the notch ends a short
 branch of the tree, and its registers came 67 ps early in one run (r18) and
-90 ps late in another. After the tree is built, the earlier of the two
-groups, the input stage's registers or the output stage's, gets delay
-buffers in front of its clock pins until the two groups' mean arrivals lie
-within 20 ps of each other.
+90 ps late in another. After the tree is built, while the two groups' mean
+arrivals lie more than 25 ps apart, the earlier group, the input stage's
+registers or the output stage's, gets a delay buffer in front of its clock
+pins. A step that does not bring the means closer is taken back and ends
+the balance: in run r19 four steps of about 60 ps went back and forth
+between the groups, and sign-off read 117.6 ps of port skew.
 
 Scan enable
 ~~~~~~~~~~~
@@ -470,8 +478,29 @@ half hubs' fences.
 Power grid
 ~~~~~~~~~~
 
-In the bands and channels the top's grid has M5 straps of 0.12 um at 5.4 um,
-M6 straps of 0.288 um at 5.4 um and M7 straps of 0.544 um at 10.8 um. Over
+In the bands and channels the top's grid has M5 straps of 0.12 um for each
+rail at 5.832 um, a tenth of the column pitch, M6 straps of 0.288 um at
+5.4 um and M7 straps of 0.544 um at 10.8 um. Since the M5 pitch divides the
+column pitch, every column channel has the same M5 straps: measured from the
+channel's west edge, VDD at 1.5 and 7.332 um and VSS at 4.416 and 10.248 um,
+and one more strap of each rail near the edge that the others leave far,
+VSS at 1.0 um and VDD at 10.75 um. The rows in a column channel end at the
+tiles' halos (0.54 um) and draw their current only through the M5 straps
+across them, so no rail in a column channel runs more than 1 um beyond its
+last strap. With
+the former 5.4 um pitch, which the column pitch is no multiple of, the
+rails of some channels ran up to 5.3 um past their last strap, and the
+static drop peaked there at 12.5 mV (VDD) and 15.1 mV (VSS), at clusters of
+clock buffers, against a mean under 2 mV (run r19). A VDD strap at
+4.916 um serves the channel between columns 2 and 3 above the notch, where
+the core ends 5.076 um from the channel's west edge, and each rail has a
+strap within 1 um of the core's west and east edges. The floorplan stage
+checks that every row's rails reach an M5 strap within 1.5 um of each end,
+except beside the SRAMs, and fails otherwise (on run r19's floor plan it
+reports 4.85 um). Each rail also has an M6 strap within 1.5 um of every
+tile row's edge, in the channels and margins. Without them the south
+margin's top row was fed from M6 4.4 um away and read 12.6 mV at its clock
+buffers (run r20). Over
 each tile it has M6 straps at 10.8 um and M7 straps at 21.6 um for each
 rail only, of the same widths, which cross the tile's own M5 straps (its supply pins, at 5.4 um)
 and carry the current down from the mesh. These straps are placed from the
@@ -566,9 +595,22 @@ pin, in their row channel, before legalization, so that the wire to the pins
 of both tiles is a straight M3 or M5 wire across the channel. Moving every
 one of them (run r18) routed the top with no violation but filled the row
 channels to 60% and 72% at placement, over the 58% that the floorplan
-allows. The flow therefore moves the registers that stand farthest from
-their pins first and stops at 54% of each channel (37.4% and 45.5% of the
-whole channels at placement in run r19), and the rest stay in the stubs.
+allows. The flow therefore takes the placer's buffers off the registers'
+outputs and moves the trunks' isolation gates, which group 1's fences hold,
+out of the row channels into the stubs. Then the registers whose pins lie
+farthest from the stubs move under their pins until the part of the row
+channel in the half hub's fence is 50% full, and the rest stand in the
+stubs as near their pins as the stubs allow. Group 3's registers drive the
+same pin of tiles in two columns and go, in pin order, under the two
+columns' pins in turn. The enable tree and the repairs that follow bring
+the whole channels to 49.3% and 56.9% at placement (run r24, 5,025
+registers under their pins and 528 in the stubs). Run r20 counted the fill with the isolation gates in the
+channels and left 174 and 191 of group 1's registers deep in its stubs,
+whose wires reached their pins over the tiles on M7, and it put group 3's
+registers in the middle between the two columns' pins, all in one 46 um
+stretch. Its route left 376 violations. Under the nearer pin (run r23), 664
+of group 3's registers stood under column 3's pins, and 44 of that route's
+last 53 violations lay at tile 14's pin edge.
 The stubs also keep the repeaters, clock buffers and, in group 1, the
 isolation gates.
 

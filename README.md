@@ -130,6 +130,7 @@ to fail on a bad input:
 | Scan shift through every chain | scripts/check_scan.py (`make check-scan`) | pass on the routed netlists: 24 chains, 30,118 flops (r19) |
 | Standard-cell power at TT, idle and quarter-load ratios | scripts/power_activity.py, scripts/power.tcl, scripts/check_power.py (`make check-power`) | pass: 1.93% and 35.85% on r18's extracted top; 2.02% and 33.81% on the release build with the top's wires estimated from placement |
 | Targets the command does not measure: utilization, channels, fill, SLVT share, gated flops, latency | scripts/check_targets.py (`make check-targets`) | pass (r19) |
+| Every row's supply rails reach an M5 strap of their net within 1.5 um of each end, beside the SRAMs excepted | flow/jec_top/rail_check.tcl (floorplan stage) | pass: 1.42 um (VDD) and 1.00 um (VSS) at commit d22cbf0; fails on r19's floor plan at 4.85 um |
 | No cell across a fence's edge, no fenced cell in a foreign fence, no overlapping fences | flow/jec_top/fences.tcl (`make check-fences`, and every stage) | pass (r19); fails on r15's global-route database with the 21 cells that sign-off named |
 | Flat timing across the hierarchy, both modes at SS and FF | scripts/flat_timing.tcl (`make top-flat`) | not run on a routed top: the release build cannot be extracted |
 
