@@ -143,7 +143,7 @@ RR-4     medium   the balance compares the two groups'       the clock tree stag
 RR-5     low      no run shows that leaves of 12 registers   the plan states one leaf rule, and the       sign-off clock slew at TT
                   within 20 um meet 60 ps, and an SRAM's     SRAM's leaf gets the largest tree buffer
                   clock pin joins a leaf after the tree
-RR-6     low      the row-channel M5 straps now stand at the none; whether the router reaches such pins  top detailed route
+RR-6     low      the row-channel M5 straps now stand at the none; whether the router reaches such pins   top detailed route
                   same places over every tile's pin field    is judged by the route
                   and may lie over M5 pins
 ======== ======== ========================================== ============================================ ===================================
