@@ -19,16 +19,12 @@ puts [format "Timing: before repair, worst setup %.1f ps, worst hold %.1f ps" \
 set block [ord::get_db_block]
 set cell_count [llength [$block getInsts]]
 # Hold is mended here with plain buffers, since the kit's delay cells are all
-# weak and one of them was once left driving a long wire into a tile.
-# Functional mode holds scan_en at 0, so no repair had looked at its tree, and
-# sign-off read 1.3 ns slews on the 926 um net from its root. The case is
-# taken off while slew and load are repaired. Keeping a quarter of each slew
-# limit in hand here found 29,070 nets to mend and inserted 50,736 buffers,
-# so no margin is kept.
+# weak and one of them was once left driving a long wire into a tile. Slew
+# and load are left to the placement stage, whose enable tree serves scan_en,
+# and to the ECO stage on extracted wires: a repair of them on these routes
+# found 34,986 long wires and inserted 126,246 buffers, which run r23 took
+# back for want of room and run r24 kept, with setup at -1.1 ns after it.
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 source flow/jec_top/fences.tcl
