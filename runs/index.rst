@@ -40,4 +40,5 @@ r20 top   route, channel straps      +15.0 (gr)  0      -14.5 (FF,gr) 0        1
 r21 top   groute, group 3 buffers    -39.3 (gr)  -100   -17.1 (FF,gr) 6        n/a    373.7 x 239.8 um  trial
 r22 top   route, gates out           +78.8 (gr)  0      +8.3 (FF, gr) 0        76     373.7 x 239.8 um  trial
 r23 top   route, M6 at tile rows     +56.5 (gr)  0      +7.4 (FF, gr) 0        53     373.7 x 239.8 um  d22cbf0
+r24 top   whole sign-off, alternate  +125.9 (so) 0      -35.4 (so)    0        7      373.7 x 239.8 um  ec54e2f
 === ===== ========================== =========== ====== ============= ======== ====== ================= =======
