@@ -123,6 +123,84 @@ add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 
+# TILE STRAPS AT THE PIN EDGE
+# The tiles' M7 straps ran across the pin edge into the halo, so the pins
+# under them had no M7 track of their own and jogged sideways on the few M6
+# tracks over their 0.2 um stubs. All 5 router markers that two rounds of
+# rerouting left on run r24's layout stood there, within 0.6 um of such a
+# strap, as M6 shorts between neighbouring pins' jogs. Each tile M7 strap now
+# ends 0.3 um past the tile's last M6 strap before the pin edge, and its vias
+# beyond that go with it. Its feed comes from the M8 mesh and the other M6
+# straps, so the drop is not changed by more than the 1.6 um that it loses.
+set m6_last $tile_m6_offset
+while {$m6_last + $tile_feed_pitch < $tile_height} {
+  set m6_last [expr {$m6_last + $tile_feed_pitch}]
+}
+set m7_gap [expr {$tile_height - $m6_last - 0.144 - 0.3}]
+if {$m7_gap <= 0.5} {
+  error "grid: the tiles' last M6 strap lies too near the pin edge to end the M7 straps before it"
+}
+set dbu [$block getDbUnitsPerMicron]
+set m7_gap_dbu [expr {round($m7_gap * $dbu)}]
+proc via_layers {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+set trimmed 0
+set dropped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  set tile [$inst getBBox]
+  # Pins face north in an upright tile and south in a mirrored one.
+  set north [expr {[$inst getOrient] eq "R0"}]
+  set edge [expr {$north ? [$tile yMax] : [$tile yMin]}]
+  set cut [expr {$north ? $edge - $m7_gap_dbu : $edge + $m7_gap_dbu}]
+  foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+      set cuts {}
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+        if {[$box xMin] < [$tile xMin] || [$box xMax] > [$tile xMax]} continue
+        if {[$box yMin] >= $edge || [$box yMax] <= $edge} continue
+        lappend cuts $box
+      }
+      foreach box $cuts {
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+        if {$north} {
+          set y0 [$box yMin]
+          set y1 $cut
+          set gone [list $cut [$box yMax]]
+        } else {
+          set y0 $cut
+          set y1 [$box yMax]
+          set gone [list [$box yMin] $cut]
+        }
+        set layer [$box getTechLayer]
+        set shape [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $wire $layer $x0 $y0 $x1 $y1 $shape
+        incr trimmed
+        foreach via [$wire getWires] {
+          if {![$via isVia] || "M7" ni [via_layers $via]} continue
+          lassign [$via getViaXY] via_x via_y
+          if {$via_x < $x0 || $via_x > $x1} continue
+          if {$via_y < [lindex $gone 0] || $via_y > [lindex $gone 1]} continue
+          odb::dbSBox_destroy $via
+          incr dropped
+        }
+      }
+    }
+  }
+}
+puts [format "Grid: %d tile M7 straps end %.2f um before the pin edge, %d vias dropped" $trimmed $m7_gap $dropped]
+if {$trimmed == 0} {
+  error "grid: no tile M7 strap crossed a pin edge"
+}
+
 # RAIL ENDS
 # Every row's rails must reach an M5 strap of their net within 1.5 um of each
 # end, except at the SRAMs' halos, where the rows are short and the SRAMs'
