@@ -34,6 +34,24 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_max_diameter 20 -sink_clustering_size 12 -max_slew 30
 puts "Clock: [expr {[llength [$block getInsts]] - $cell_count}] tree buffers"
 
+# LEAF DRIVE
+# The tree builder sizes leaves on placement wires and gave most of them a
+# BUFx4. Those that drive 10 to 12 registers read 52 to 63 ps of slew at TT
+# on sign-off's parasitics, against its 60 ps, and 25 registers failed
+# (run r24). A BUFx4 leaf that drives more than 8 pins becomes a BUFx6f,
+# one and a half times the drive in 0.16 um more of row; the legalization
+# below makes room.
+set leaf_upsized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "BUFx4_ASAP7_75t_L" || ![string match clkbuf_leaf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {[llength [$net getITerms]] - 1 > 8} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+    incr leaf_upsized
+  }
+}
+puts "Clock: $leaf_upsized leaf buffers of more than 8 pins made BUFx6f"
+
 # Each SRAM takes the leaf net of the nearest register that the clk tree
 # clocks through buffers alone, so it sees the registers' latency. A leaf
 # behind a clock gate would gate the SRAM's clock.
