@@ -15,24 +15,38 @@ if {![file exists $::env(ROUTED_SPEF)]} {
   puts "Route: [finish_markers] markers left after mending"
 }
 
+# MARKERS
+# The nets at the markers that are left, and their neighbours, are routed
+# again from scratch.
+set markers [clear_markers $out_dir $max_routing_layer 2]
+
 # REPAIR
 # The SRAM inputs and the tile edges have hold paths that only extracted wires
 # price well, so hold is repaired once more on them, with the hold delay cells
 # freed as in the clock tree stage. The fillers give way to the new cells first.
 # The same rounds mend slew and load on the extracted wires, with a tenth of
 # each limit in hand, since sign-off's extraction read 19 trunk repeaters
-# over the slew limit after a repair without margin (run r18).
+# over the slew limit after a repair without margin (run r18). The port
+# budgets count from the register nearest the mean clock arrival, which the
+# constraints choose when they are read, so they are read again on the
+# extracted wires. Chosen on estimates, that register came 45 ps later than
+# sign-off's, and 237 input paths that the stage saw met hold missed it by up
+# to 35.4 ps at sign-off (run r24).
 set hold_margin 5
-if {[catch {extract_parasitics -ext_model_file $rcx_rules} message]} {
+if {[catch {extract_with_markers $rcx_rules $markers} message]} {
   puts "Repair: not done, the layout cannot be extracted ($message)"
 } else {
+  write_spef $out_dir/extracted.spef
+  read_spef $out_dir/extracted.spef
+  read_checked_sdc $sdc_file
   remove_fillers
   set cell_count [llength [[ord::get_db_block] getInsts]]
   unset_dont_use [get_lib_cells */HB*]
-  repair_routed $hold_margin $rcx_rules $max_routing_layer 10
+  repair_routed $hold_margin $rcx_rules $max_routing_layer 10 $markers
   set_dont_use [get_lib_cells */HB*]
   puts "Repair: [expr {[llength [[ord::get_db_block] getInsts]] - $cell_count}] cells added"
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  set markers [clear_markers $out_dir $max_routing_layer 2]
 }
 
 # FENCES
@@ -64,6 +78,7 @@ if {[catch {extract_parasitics -ext_model_file $rcx_rules} message]} {
 } else {
   write_spef $out_dir/repaired.spef
   read_spef $out_dir/repaired.spef
+  read_checked_sdc $sdc_file
 }
 check_constrained $out_dir/constraints.rpt
 source flow/common/report.tcl
