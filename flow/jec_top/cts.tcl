@@ -27,30 +27,17 @@ foreach inst [$block getInsts] {
 # 24 pins reached 74 ps with the clock nets' wider spacing (run r18). Leaves
 # of 16 pins within 30 um still reached 84 ps at 73 hub registers under
 # their pins (run r19), whose leaf wires run along the crowded pin fields, so
-# a leaf drives 12 pins at most, within 20 um, and aims at 30 ps.
+# a leaf drives 12 pins at most, within 20 um, and aims at 30 ps. Leaves of
+# BUFx4 that drove 10 to 12 registers still read up to 63 ps at TT once
+# routed (run r24), so the leaves are BUFx6f. Made after the tree was built,
+# that change unbalanced it: hold read -84 ps at global route and took 1,614
+# buffers, which crowded the channels until the route did not close (r25).
 set cell_count [llength [$block getInsts]]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 40 \
-  -sink_clustering_max_diameter 20 -sink_clustering_size 12 -max_slew 30
+  -sink_clustering_max_diameter 20 -sink_clustering_size 12 -max_slew 30 \
+  -sink_clustering_buffer BUFx6f_ASAP7_75t_L
 puts "Clock: [expr {[llength [$block getInsts]] - $cell_count}] tree buffers"
-
-# LEAF DRIVE
-# The tree builder sizes leaves on placement wires and gave most of them a
-# BUFx4. Those that drive 10 to 12 registers read 52 to 63 ps of slew at TT
-# on sign-off's parasitics, against its 60 ps, and 25 registers failed
-# (run r24). A BUFx4 leaf that drives more than 8 pins becomes a BUFx6f,
-# one and a half times the drive in 0.16 um more of row; the legalization
-# below makes room.
-set leaf_upsized 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "BUFx4_ASAP7_75t_L" || ![string match clkbuf_leaf_* [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  if {[llength [$net getITerms]] - 1 > 8} {
-    $inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-    incr leaf_upsized
-  }
-}
-puts "Clock: $leaf_upsized leaf buffers of more than 8 pins made BUFx6f"
 
 # Each SRAM takes the leaf net of the nearest register that the clk tree
 # clocks through buffers alone, so it sees the registers' latency. A leaf
