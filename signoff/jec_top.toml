@@ -101,6 +101,14 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ transfers are served alike, so only HTRANS[1] is read"
 
+# CLOCK GATES IN RESET
+# The stream register's word has no reset and is reloaded before use, so the
+# ports cannot show a gate that stays shut in reset. This bench watches the
+# core's gates at their cells instead.
+[[extra_bench]]
+top = "jec_gate_reset_tb"
+files = ["models/fakeram7_64x256.sv", "tests/jec_gate_reset_tb.sv"]
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
