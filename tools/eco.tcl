@@ -8,19 +8,21 @@ proc finish_markers {} {
   finish_route
 }
 
-# laypnr repairs, routes and extracts in rounds, and takes back a round that
-# makes timing worse. Its repair of slew and load keeps slew_margin percent of
-# each limit in hand. On a layout that still has router markers, the
-# extraction keeps its result despite them.
-proc repair_routed {hold_margin rules top_layer slew_margin {markers 0}} {
+# laypnr repairs hold and setup, routes and extracts in rounds, and takes
+# back a round that makes timing worse. Its own repair of slew and load is
+# left out: on run r26's routed top it found 1,082 slew violations and 4,204
+# long wires where the timer read 28 pins over the limit, and its rounds
+# took setup from +143 ps to +1 ps. The long wires are split by the stage
+# itself. On a layout that still has router markers, the extraction keeps
+# its result despite them.
+proc repair_routed {hold_margin rules top_layer {markers 0}} {
   set extract_args [list -ext_model_file $rules]
   if {$markers} {
     lappend extract_args -allow_connection_faults
   }
-  repair_routed_timing -hold_margin $hold_margin \
+  repair_routed_timing -hold_margin $hold_margin -skip_design \
     -extract_args $extract_args \
-    -route_args [list -top_routing_layer $top_layer] \
-    -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin]
+    -route_args [list -top_routing_layer $top_layer]
 }
 
 # Extraction of a layout that may still have router markers, for timing only
