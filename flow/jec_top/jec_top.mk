@@ -167,7 +167,8 @@ $(TOP_DIR)/route/routed.odb: $(TOP_DIR)/route.inputs
 	sed -n '/^Worst setup/,/^Worst hold/p' $(@D)/placed.rpt
 
 $(TOP_DIR)/repair.inputs: $(TOP_DIR)/route/routed.odb $(TOP_CORNER_VIEWS) $(TOP_SETUP) flow/common/corners.tcl \
-  constraints/jec_top.sdc $(TOP_FLOW)/repair.tcl tools/routing.tcl tools/eco.tcl $(TOP_FLOW)/clock.tcl flow/common/report.tcl \
+  constraints/jec_top.sdc $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/long_wires.tcl tools/routing.tcl tools/eco.tcl \
+  $(TOP_FLOW)/clock.tcl flow/common/report.tcl \
   $(TOP_FLOW)/fences.tcl
 $(TOP_DIR)/repair/repaired.odb: private TOOL_THREADS := 8
 $(TOP_DIR)/repair/repaired.odb: $(TOP_DIR)/repair.inputs
