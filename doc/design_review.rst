@@ -147,3 +147,31 @@ RR-6     low      the row-channel M5 straps now stand at the none; whether the r
                   same places over every tile's pin field    is judged by the route
                   and may lie over M5 pins
 ======== ======== ========================================== ============================================ ===================================
+
+The changes after run r24 (the tiles' M7 straps ended before the pin edge,
+and BUFx6f leaf buffers in the top's clock tree) were reviewed in the same
+way, against the requirements and the changed plan alone. The reviewer read
+the first version of the leaf change, a swap after the tree was built, and
+two of its findings (RR-8, RR-9) describe how run r25 then failed.
+
+======== ======== ========================================== ============================================ ===================================
+Finding  Severity Failing case                               Fix                                          Covered by
+======== ======== ========================================== ============================================ ===================================
+RR-7     medium   only BUFx4 leaves were swapped, so a leaf  the tree builder drives every leaf cluster   sign-off clock slew at TT
+                  of 9 to 12 pins that got another small     with a BUFx6f, whatever its pin count
+                  buffer would keep it
+RR-8     medium   a swap after the tree was balanced moves   the swap is taken out, and the tree builder  top global route (r26: hold -46.2
+                  the skew and the slew one level up, and    balances with the BUFx6f leaves; r25, with   ps before repair, no overflow),
+                  nothing measures them again                the swap, read -84 ps of hold at global      sign-off clock slew and hold
+                                                             route and did not route
+RR-9     low      the plan gave no order for the swap, the   the leaves are chosen by the tree builder,   sign-off port skew
+                  SRAMs' leaf and the port balance, nor      so the SRAMs and the port balance follow
+                  said whether the tile's tree changes       it; the plan states that the tile's tree
+                                                             is not changed
+RR-10    low      M5 pins lie every 96 nm and M7 tracks      none: the pins' jogs now reach M6 tracks     top detailed route (r26: no
+                  every 64 nm, so most pins under a strap's  above the stubs that no strap covers         violations)
+                  span still jog on M6
+RR-11    low      no check holds the strap-end rule, so a    the floorplan stage fails when no tile M7    top detailed route, sign-off
+                  later grid change could bring back the     strap is ended at a pin edge; a check of     static drop
+                  shorts or cut the last M6 strap's via      each strap's end is not written
+======== ======== ========================================== ============================================ ===================================

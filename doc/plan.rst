@@ -436,7 +436,13 @@ wire are signal wires on every second track, and with the usual spacing they
 read 117 ps of slew at TT against 60 ps (run r15). A leaf drives at most 12
 registers within 20 um, since leaves of 24 read up to 74 ps once routed
 (run r18) and leaves of 16 within 30 um up to 84 ps (run r19), and a leaf
-that takes an SRAM's clock pin is driven by the largest tree buffer.
+that takes an SRAM's clock pin is driven by the largest tree buffer. The
+tree builder sized leaves on placement wires and gave most a BUFx4; those
+driving 10 to 12 registers read 52 to 63 ps at TT on sign-off's parasitics
+(run r24), so the top's leaf buffers are BUFx6f, chosen by the tree builder
+so that it balances the tree with them. Swapped in after the tree was
+built, they unbalanced it, and hold read -84 ps at global route (run r25).
+The tile's tree is not changed.
 
 The port budgets count from the mean clock arrival at the port registers
 (the input stage and the output stage), and each of them must lie within 5%
@@ -507,7 +513,13 @@ and carry the current down from the mesh. These straps are placed from the
 tile's outline, symmetrically about its middle with VSS there, so every
 tile, upright or mirrored, is fed at the same points of its M5 pins: VSS at
 1.62, 12.42, 23.22, 34.02 and 44.82 um and VDD at 7.02, 17.82, 28.62 and
-39.42 um from its bottom edge. The tile's sign-off feeds its static drop at exactly these points, so
+39.42 um from its bottom edge. No tile M7 strap crosses the pin edge: each
+ends 1.18 um before it, 0.3 um past the tile's last M6 strap, so that the
+pins under it rise to M7 on their own tracks. Where the VDD straps ran on
+across the pin edge into the halo, the pins under them jogged sideways on
+the three M6 tracks over their 0.2 um stubs, and all five router markers
+that two rounds of rerouting left on run r24's layout were M6 shorts
+between such jogs within 0.6 um of one of those straps. The tile's sign-off feeds its static drop at exactly these points, so
 the drop along the M5 pins between them counts in the tile's 0.5%, and the
 top's counts everything from the bumps down to them.
 An M8 and M9 mesh of 1.6 um straps at 10.8 um covers the whole die. The
