@@ -11,11 +11,11 @@ carries its supply mesh on M8 and M9 and is fed from a bump array on M9.
 The function and the registers are given in the Ruapehu-JEC interface note,
 and the floorplan is derived in the Ruapehu-JEC plan, section Floorplan.
 
-The block is not signed off. Release 1.0 (commit 57904ae) passes sign-off
-for the tile and fails it for the top, whose release build left 73 router
-violations and cannot be extracted (run r19). The best top layout, run r18
-(commit 3d082f2), routed with no router violation and was extracted, and its
-views are complete. Each figure below names the run it comes from.
+The figures below come from run r26, whose top passed every check of the
+sign-off command, the tile's own run on the same build passing too, with
+flat timing and the project's own checks passing on the routed, extracted
+top. The README gives the release run and its verdicts. Each figure below
+names the run it comes from.
 
 Pins
 ----
@@ -64,11 +64,13 @@ The block has one supply domain, VDD and VSS, with no switched or retained
 parts. The libraries put VDD at 0.63 V at SS, 0.70 V at TT and 0.77 V at FF.
 
 In the bands and channels the top's grid has M1 and M2 rails, M5 straps of
-0.12 um and M6 straps of 0.288 um at 5.4 um, and M7 straps of 0.544 um at
-10.8 um. Over each tile it has M6 straps at 10.8 um and M7 straps at 21.6 um,
-placed from the tile's outline so that every tile is fed at the same points
-of its own M5 straps (2.7 um apart). M8 and M9 carry a mesh of 1.6 um straps
-at 10.8 um for each rail and nothing else.
+0.12 um at 5.832 um for each rail, M6 straps of 0.288 um at 5.4 um with
+more beside every tile row's edge, and M7 straps of 0.544 um at 10.8 um.
+Over each tile it has M6 straps at 10.8 um and M7 straps at 21.6 um, placed
+from the tile's outline so that every tile is fed at the same points of its
+own M5 straps (2.7 um apart). The tile M7 straps end 1.18 um before the
+tile's pin edge. M8 and M9 carry a mesh of 1.6 um straps at 10.8 um for
+each rail and nothing else.
 
 The chip provides the bump array above M9, which the Ruapehu-JEC plan,
 section Power grid, lays out. Each bump lands on its own rail's M9 straps
@@ -97,9 +99,29 @@ the pad. The rest of the mesh is an obstruction, strap by strap.
 
 Of the 2% static drop allowed for the block, 1.5% is the top's share and 0.5%
 the tiles'. The tile reads 0.42%, fed only where the top's M6 straps cross its
-M5 pins (run r19). The top reads 1.60% on VDD and 1.70% on VSS at best (run
-r18) and 1.78% and 2.16% in the release build, both over its share, worst at
-clock buffers on the edges of the column channels.
+M5 pins (run r19). The top reads 1.34% on VDD and 1.18% on VSS (run r26),
+worst at clock buffers in the west band. Both figures count each SRAM at
+5 mW, which is an estimate.
+
+Power
+-----
+
+Standard-cell power at TT (0.70 V, 25 C), computed on the routed, extracted
+top with each tile's own parasitics, from the gate-level activity of the
+bench's workload, quarter-load and idle runs (make check-power, run r26):
+
+=========== =============== ============ ==================== ==============================
+Load        Standard cells  Ratio        SRAMs (estimate)     Ratio with SRAMs (estimate)
+=========== =============== ============ ==================== ==============================
+full        91.84 mW        100%         6.93 mW
+quarter     31.66 mW        34.47%       6.93 mW              39.07%
+idle        1.73 mW         1.88%        5.98 mW              7.80%
+=========== =============== ============ ==================== ==============================
+
+The targets are at most 45% at quarter load and at most 16% at idle. The
+SRAMs' figures rest on a model with a typical view only, so they and every
+ratio that includes them are estimates. Of the full-load figure, 13.55 mW
+is the clock network's.
 
 Clocks
 ------
@@ -117,21 +139,27 @@ two-flop synchronizers or the commit handshake, so the chip needs no relation
 between them. Both clocks must run while their resets are low, because the
 resets are synchronous.
 
-The insertion delays below come from the timing model sessions of run r18's
-views, on its extracted wires, one corner a session, derates included. For
-clk they run to the tiles' internal registers through each tile's own tree.
+The insertion delays below are mean clock arrivals on the routed,
+extracted top of run r26, derates included. The port registers' means come
+from the sign-off command at each corner. The tiles' internal registers,
+reached through each tile's own tree, come from flat timing at SS and FF
+(make top-flat), which gives one mean for each tile.
 
-====== ============== ============== ==============
-Clock  SS (ps)        TT (ps)        FF (ps)
-====== ============== ============== ==============
-clk    241.8 to 482.1 186.2 to 394.3 152.0 to 343.2
-hclk   158.3 to 223.1 123.2 to 177.0 101.5 to 150.4
-====== ============== ============== ==============
+====== ================================ ======== ======== ========
+Clock  Registers                        SS (ps)  TT (ps)  FF (ps)
+====== ================================ ======== ======== ========
+clk    port registers (so)              303.6    232.8    193.7
+clk    half hubs (flat)                 300.6             190.2
+clk    other top registers (flat)       297.3             187.9
+clk    tiles' registers, tile means     270.1 to          170.3 to
+       (flat)                           311.1             201.4
+hclk   port registers (so)              174.2    129.9    105.6
+====== ================================ ======== ======== ========
 
 The port budgets count from the mean clock arrival at the port registers
 (the input stage's and the output stage's). Sign-off holds each of them
-within 47 ps of that mean. The release build misses this by 117.6 ps at SS,
-and r18 by 66.9 ps, both on the output stage's registers.
+within 47 ps of that mean, and the farthest lies 39.4 ps from it at SS
+(run r26).
 
 Resets
 ------
@@ -207,17 +235,17 @@ Cell and net delays carry 5% derates, and the SRAM's arcs 10%, because its
 model is typical only. The scan budgets above are those of functional mode,
 and shift mode is given under Scan.
 
-====== ================================ =========================================
-Corner Supply and temperature           Port timing (so)
-====== ================================ =========================================
-SS     0.63 V, 100 C                    r18 met; release build -27.1 ps on
-                                        res_data[8], inputs met
-TT     0.70 V, 25 C                     met in both
-FF     0.77 V, 0 C                      met in both, hold included
-====== ================================ =========================================
+====== ====================== ================ ================ =================
+Corner Supply and temperature Output setup     Output hold      Worst input path
+====== ====================== ================ ================ =================
+SS     0.63 V, 100 C          +291.4 ps        +155.7 ps        hold +18.2 ps
+TT     0.70 V, 25 C           +433.4 ps        +98.0 ps         hold +11.5 ps
+FF     0.77 V, 0 C            +484.8 ps        +63.1 ps         met
+====== ====================== ================ ================ =================
 
-The timing models of r18 (jec_top_slow.lib, jec_top_typical.lib and
-jec_top_fast.lib) carry these port arcs for the chip's own timing.
+The slacks are the sign-off command's on run r26 in functional mode. The
+timing models (jec_top_slow.lib, jec_top_typical.lib and jec_top_fast.lib)
+carry these port arcs for the chip's own timing.
 
 Ensemble load and switch
 ------------------------
@@ -373,14 +401,13 @@ timing models need the SPEF and are not made.
 What is not checked
 -------------------
 
-* The top is not signed off. Its open items, with their figures and causes,
-  are in the release notes and in signoff/pending.
-* The release build's views stop at the SPEF, because extraction refuses its
-  routed top. The complete set was built from run r18's database, and its
-  checks were seen to fail on a database without wires, a layout with a short
-  added, a SPEF from placement estimates, and abstracts with a layer left
-  open, a shape in the notch, a pin under a blockage or a pad without a port.
-* Flat timing across the hierarchy has not been run on a routed top.
+* The views' own checks were seen to fail, on run r18's database, on a
+  database without wires, a layout with a short added, a SPEF from placement
+  estimates, and abstracts with a layer left open, a shape in the notch, a
+  pin under a blockage or a pad without a port. On run r26 they pass.
+* Flat timing passes on run r26's routed top at SS and FF in both modes, with
+  +19.6 ps of setup (inside tile 13) and +7.9 ps of hold at FF. It times
+  the netlists with each copy's parasitics, not the timing models.
 * Every SRAM figure rests on a model that has a typical view only. Its
   timing at SS and FF is the typical figure with 10% derates, and its power
   (5 mW for each SRAM in the static drop) is an estimate. Power figures that

@@ -41,4 +41,6 @@ r21 top   groute, group 3 buffers    -39.3 (gr)  -100   -17.1 (FF,gr) 6        n
 r22 top   route, gates out           +78.8 (gr)  0      +8.3 (FF, gr) 0        76     373.7 x 239.8 um  trial
 r23 top   route, M6 at tile rows     +56.5 (gr)  0      +7.4 (FF, gr) 0        53     373.7 x 239.8 um  d22cbf0
 r24 top   whole sign-off, alternate  +125.9 (so) 0      -35.4 (so)    0        7      373.7 x 239.8 um  ec54e2f
+r25 top   route, leaves swapped      +75.5 (gr)  0      -63.7 (gr)    30       169951 373.7 x 239.8 um  afd625e
+r26 top   whole sign-off, ECO split  +62.8 (so)  0      +6.2 (FF, so) 0        0      373.7 x 239.8 um  c50ed52
 === ===== ========================== =========== ====== ============= ======== ====== ================= =======

@@ -17,3 +17,23 @@ jec_tile,setup_slack_ns,0.027777
 jec_tile,synth_cells,8040
 jec_tile,timed_endpoints,6780
 jec_tile,wire_length_um,50347.1
+jec_top,bench_crossing_cycles,26.48
+jec_top,bench_latency_cycles,35
+jec_top,bench_latency_spread_cycles,0
+jec_top,bench_power_from_ns,2121.95
+jec_top,bench_power_to_ns,2620.68
+jec_top,bench_results_per_crossing,16
+jec_top,candidates_per_cycle,0.60423
+jec_top,cell_area_um2,6105.72
+jec_top,core_area_um2,88273.2
+jec_top,die_area_um2,89593.5
+jec_top,excepted_endpoints,2152
+jec_top,exceptions,10
+jec_top,hold_slack_ns,0.006209
+jec_top,max_delays_ns,0.941
+jec_top,period_ns,0.941
+jec_top,power_mw,106.779
+jec_top,setup_slack_ns,0.062793
+jec_top,synth_cells,18778
+jec_top,timed_endpoints,61490
+jec_top,wire_length_um,1.18926e+06
