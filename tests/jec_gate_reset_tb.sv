@@ -124,23 +124,10 @@ module jec_gate_reset_tb;
 
   // CLOCKS
   real clk_period = 0.941;
-  real clk_high;
 
-  initial begin
-    void'($value$plusargs("period_ns=%f", clk_period));
-    clk_high = $rtoi(clk_period * 500.0) / 1000.0;
-    forever begin
-      #(clk_period - clk_high) clk = 1'b1;
-      #(clk_high) clk = 1'b0;
-    end
-  end
-
-  initial begin
-    forever begin
-      #(HCLK_PERIOD / 2) hclk = 1'b1;
-      #(HCLK_PERIOD / 2) hclk = 1'b0;
-    end
-  end
+  initial void'($value$plusargs("period_ns=%f", clk_period));
+  always #(clk_period / 2.0) clk = ~clk;
+  always #(HCLK_PERIOD / 2.0) hclk = ~hclk;
 
   // REPORTING
   int failures = 0;
