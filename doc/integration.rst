@@ -11,11 +11,10 @@ carries its supply mesh on M8 and M9 and is fed from a bump array on M9.
 The function and the registers are given in the Ruapehu-JEC interface note,
 and the floorplan is derived in the Ruapehu-JEC plan, section Floorplan.
 
-The figures below come from run r26, whose top passed every check of the
-sign-off command, the tile's own run on the same build passing too, with
-flat timing and the project's own checks passing on the routed, extracted
-top. The README gives the release run and its verdicts. Each figure below
-names the run it comes from.
+Both levels are signed off in release 1.0 (commit 5393c38, run r27, whose
+top layout is the same as run r26's). The figures below come from those two
+runs, with flat timing and the project's own checks passing on the routed,
+extracted top. Each figure below names the run it comes from.
 
 Pins
 ----
@@ -99,7 +98,7 @@ the pad. The rest of the mesh is an obstruction, strap by strap.
 
 Of the 2% static drop allowed for the block, 1.5% is the top's share and 0.5%
 the tiles'. The tile reads 0.42%, fed only where the top's M6 straps cross its
-M5 pins (run r19). The top reads 1.34% on VDD and 1.18% on VSS (run r26),
+M5 pins (run r27). The top reads 1.35% on VDD and 1.19% on VSS (run r27),
 worst at clock buffers in the west band. Both figures count each SRAM at
 5 mW, which is an estimate.
 

@@ -43,4 +43,6 @@ r23 top   route, M6 at tile rows     +56.5 (gr)  0      +7.4 (FF, gr) 0        5
 r24 top   whole sign-off, alternate  +125.9 (so) 0      -35.4 (so)    0        7      373.7 x 239.8 um  ec54e2f
 r25 top   route, leaves swapped      +75.5 (gr)  0      -63.7 (gr)    30       169951 373.7 x 239.8 um  afd625e
 r26 top   whole sign-off, ECO split  +62.8 (so)  0      +6.2 (FF, so) 0        0      373.7 x 239.8 um  c50ed52
+r27 tile  release sign-off           +32.3 (so)  0      +7.1 (FF, so) 0        0      1,439 um2, 73.8%  5393c38
+r27 top   release sign-off           +62.8 (so)  0      +6.2 (FF, so) 0        0      373.7 x 239.8 um  5393c38
 === ===== ========================== =========== ====== ============= ======== ====== ================= =======

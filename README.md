@@ -10,55 +10,54 @@ and a tau flag 35 cycles later. The block is hardened on ASAP7 at 1.0625 GHz
 top that holds the two tree ensembles in two 64 x 256 SRAMs and an AHB-Lite
 slave on a 400 MHz fabric clock.
 
-![Routed top of run r24: sixteen tiles, the SRAMs in the west band, signal wires on M2 to M7](runs/jec_top_routed.png)
+![Routed top of run r27: sixteen tiles, the SRAMs in the west band, signal wires on M2 to M7](runs/jec_top_routed.png)
 
-The picture is the routed top of run r24 (373.7 x 239.8 um, commit
-`ec54e2f`), with the power grid hidden. It is made by `make pictures`.
+The picture is the routed top of runs r26 and r27 (373.7 x 239.8 um,
+the same layout from commits `c50ed52` and `5393c38`), with the power grid
+hidden. It is made by `make pictures`.
 
 ## Targets
 
-**The design is not signed off.** Release 1.0 is commit `57904ae`. One
-`make signoff` from a clean checkout of it built both levels to GDS, and the
-sign-off command was run with `--release` on that build (run r19):
+**Both levels are signed off.** Release 1.0 is commit `5393c38`. One
+`make signoff` from a clean checkout of it, into an empty build folder,
+built both levels, the top's views, flat timing and the own checks, and
+passed; the sign-off command was then run with `--release` on that build
+(run r27):
 
     SIGNOFF PASS jec_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
-    SIGNOFF FAIL jec_top (not signed off): 22 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical, record; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS jec_top: 30 passed; not applicable: lock, frozen, antenna, faults
 
-The latest top layout is run r24, built from commit `ec54e2f` with the
-release tile and judged by the whole sign-off command (without `--release`,
-and not from a clean checkout):
-
-    SIGNOFF FAIL jec_top (not signed off): 23 passed; failed: ir, slack, clocks; open: routing, drc, lvs, electrical, record; not applicable: frozen, antenna, faults
-
-Its static drop, port register skew and setup pass; ir and the first two
-failed only on pending rows that had no miss left, which are now removed. It
-keeps 7 router markers, so the flow cannot extract it and its hold and slew
-repair on routed wires did not run. r18 (commit `3d082f2`) is the only top
-that routed with no violation, with its hub registers filling the row
-channels over the plan's 58%. Figures name their run (records in runs/);
-"so" marks a figure of the sign-off command.
+The figures below are those of r27 unless a row names another run; the
+top's layout is the same as that of run r26, which wrote the top's record
+row. Figures name their run (records in runs/); "so" marks a figure of the
+sign-off command.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS | 0.941 ns | tile +32.3 ps (so); top +125.9 ps (so) | r19, r24 | met |
-| Hold, also at FF | 8 ps uncertainty | tile +7.1 ps at FF (so); top -35.4 ps at 237 endpoints (so), without the routed repair; +6.4 ps in r18 (so) | r19, r24 | tile met, top open |
-| Setup uncertainty and 5% OCV | 28 ps | in every SDC, checked by sign-off at both levels | r19 | in place |
-| Candidate input delay | 0.376 ns | in the SDC; port paths met | r19 | met |
-| Result output delay | 0.329 ns | in the SDC; port paths met (so) | r24 | met |
-| AHB-Lite delays | 1.375 ns both ways | in the SDC; port paths met | r19 | met |
-| Tile utilization | 58% | 57.99% (synthesized cell area over core) | r19 (make checks) | met |
-| Channels between tiles | at most 12 um | 11.77 um columns, 11.88 um rows; row channel fill 49.3% and 56.9% against 58% | r24 (floorplan check) | met |
-| Outline at RTL freeze | fixed | tile 46.548 x 46.440 um, die 373.680 x 239.760 um (so: die_area_um2 goal) | r19 | met |
-| Latency | at most 44 cycles, equal for every tile | 35 cycles, spread 0 (so) | r19 | met |
-| Throughput | 16 candidates per crossing of 26.6 cycles | 16 per crossing at 26.48 cycles, 0.604 a cycle (so) | r19 | met |
-| SLVT share | at most 35% of cells | 1.5% of all cells (tile 1.67%, top 0.86%) | r19 (make checks) | met |
-| Flops behind clock gates | at least 90% | 99.41% (tile 100%, top 97.94%) | r19 (make checks) | met |
-| Idle power | at most 16% of full load | 1.93% of 95.35 mW at TT; 7.60% with the SRAMs' typical-only figures (an estimate) | r18 top extracted, r19 tile (make check-power) | met |
-| Quarter-load power | at most 45% of full load | 35.85%; 40.45% with the SRAMs (an estimate) | r18 top extracted, r19 tile (make check-power) | met |
-| Static IR drop | 2% per rail (tile 0.5%, top 1.5%) | tile 0.42% (so); top passes (so), worst 1.31% VDD and 1.26% VSS in the sign-off's drop map | r19, r24 | met |
-| Routing, DRC and LVS | clean | tile clean (so); top 8 router markers, 4 shorts, 2 M6.S.2 markers (so); r18 routed clean with 3 shorts and 4 DRC markers | r19, r24 | tile met, top open |
-| Clock slew and port skew | sign-off limits | tile met; top 62.9 ps slew at 25 registers (60 ps), port skew passes (so) | r19, r24 | top slew open |
+| Core clock at SS | 0.941 ns | tile +32.3 ps (so); top +62.8 ps (so); flat +19.6 ps | r27 | met |
+| Hold, also at FF | 8 ps uncertainty | tile +7.1 ps at FF (so); top +6.2 ps at FF (so); flat +7.9 ps at FF | r27 | met |
+| Setup uncertainty and 5% OCV | 28 ps | in every SDC, checked by sign-off at both levels | r27 | in place |
+| Candidate input delay | 0.376 ns | in the SDC; port paths met (so) | r27 | met |
+| Result output delay | 0.329 ns | in the SDC; port paths met, +291.4 ps at SS (so) | r27 | met |
+| AHB-Lite delays | 1.375 ns both ways | in the SDC; port paths met (so) | r27 | met |
+| Tile utilization | 58% | 57.99% (synthesized cell area over core) | r27 (make checks) | met |
+| Channels between tiles | at most 12 um | 11.77 um columns, 11.88 um rows; row channel fill 49.2% and 56.9% against 58% | r27 (make checks) | met |
+| Outline at RTL freeze | fixed | tile 46.548 x 46.440 um, die 373.680 x 239.760 um (so: die_area_um2 goal) | r27 | met |
+| Latency | at most 44 cycles, equal for every tile | 35 cycles, spread 0 (so) | r27 | met |
+| Throughput | 16 candidates per crossing of 26.6 cycles | 16 per crossing at 26.48 cycles, 0.604 a cycle (so) | r27 | met |
+| SLVT share | at most 35% of cells | 1.46% of all cells (tile 1.67%, top 0.45%) | r27 (make checks) | met |
+| Flops behind clock gates | at least 90% | 99.41% (tile 100%, top 97.94%) | r27 (make checks) | met |
+| Idle power | at most 16% of full load | 1.88% of 91.84 mW at TT; 7.80% with the SRAMs' typical-only figures (an estimate) | r27 (make check-power) | met |
+| Quarter-load power | at most 45% of full load | 34.47%; 39.07% with the SRAMs (an estimate) | r27 (make check-power) | met |
+| Static IR drop | 2% per rail (tile 0.5%, top 1.5%) | tile 0.42% (so); top 1.35% VDD and 1.19% VSS (so) | r27 | met |
+| Routing, DRC and LVS | clean | both levels clean (so) | r27 | met |
+| Clock slew and port skew | sign-off limits | top clock slew 59.2 ps at TT against 60 ps, port skew 39.4 ps against 47.05 ps (so) | r27 | met |
+| Data slew | 320 ps | top worst 285 ps at SS (so) | r27 | met |
 | Tile size | planned 20,000 cells | 8,040 at depth 4, nearest depth whose top routes | r06 | recorded |
+
+The static drop, the sign-off command's power and every figure that
+includes the SRAMs rest on the SRAMs' typical-only model, so they are
+estimates.
 
 ## What is closed and what is open
 
@@ -71,33 +70,26 @@ Closed:
   and branch coverage and the mutant bars at both levels.
 * The review cases of the plan and of the changes made for closure
   (doc/design_review.rst), each with its covering run.
-* The tile partition: SIGNOFF PASS with `--release` on the release build,
-  fed for its static drop only where the top's straps cross its M5 pins.
-* Setup on the stream trunks (-111.9 ps in r15, met since r17), cells across
-  fence edges (21 in r15, none since r18, with a fence check in the flow that
-  fails on r15's database), the scan enable's root net (1.44 ns of slew in
-  r15, repeated since r17).
-* The power ratios, measured on an extracted top (r18).
-* The top's static drop: every column channel's rails now reach an M5 strap
-  within 1 um of each end, and every tile row's edge has M6 straps beside it
-  (r24 passes; 2.16% at worst in r19).
-* Setup and port register skew at the top (r24, so).
+* Both levels pass the sign-off command, also with `--release`, from one
+  `make signoff` of a clean checkout (r27), the top with its record row in
+  runs/signoff.csv, and flat timing and the project's own checks pass on the
+  routed, extracted top.
+* The top's route: the tiles' M7 straps end before the pin edge, where the
+  last markers of r24 stood, and the route closes with no violation.
+* Hold, data slews and clock slew at the top: the ECO stage reads the
+  constraints again on the extracted wires, splits the long trunk wires and
+  repairs hold on routed wires, and the tree's leaves are BUFx6f.
+* The hand-off views (`make top-views`) and the integration notes
+  (doc/integration.rst).
 * CI (`make ci`) passes in a fresh clone with an empty home folder.
 
-Open, each in signoff/pending with its best figure and cause (doc/release.rst
-gives them in full):
+Open:
 
-* The top's route: r24 keeps 7 router markers after the ECO stage (4 M6
-  shorts at the tiles' pin edges on the upper channel's south side), so the
-  flow cannot extract it, and neither flat timing nor the hand-off views'
-  SPEF and timing models could be built from it. r18 routed clean but broke
-  the row channels' 58% fill.
-* Hold at the top (-35.4 ps in r24) and data slews (42 pins), which the ECO
-  stage repairs only on an extracted layout.
-* Clock slew at TT at the top (62.9 ps at 25 registers against 60 ps).
-* The sign-off command's record of the top (runs/signoff.csv) is written
-  only once the top passes.
+* signoff/pending is empty: no check of the sign-off command is open.
 * The tile is 8,040 cells against the planned 20,000 (r01, r06).
+* Margins are thin at the top: clock slew 59.2 ps against 60 ps, hold
+  +6.2 ps at FF, port register skew 39.4 ps against 47.05 ps. doc/release.rst
+  lists these and the other known weaknesses.
 
 ## Building and testing
 
@@ -118,9 +110,7 @@ each level's scripted ECO stage on its routed database), builds the top's
 hand-off views (`make top-views`), runs the sign-off command on the tile and
 then on the top, then flat timing (`make top-flat`) and the project's own
 checks (`make checks`), and fails unless every verdict is SIGNOFF PASS and
-every check passes. Its run at the release commit stopped after the GDS,
-because the views' extraction refused the routed top; the script now goes on
-to the sign-off command in that case. `make tile-views`, `make top-gds` and
+every check passes. `make tile-views`, `make top-gds` and
 `make pictures` build the single stages; build/ may be a link to a cache
 folder.
 
@@ -138,14 +128,14 @@ to fail on a bad input:
 
 | Check | Script | Result |
 |---|---|---|
-| Four-state simulation: no control output unknown after reset | scripts/check_xprop.py (`make check-xprop`) | pass on the RTL of both levels (r19) |
-| The tile's gated clocks against the plan, and proofs of control variants that no clock shows | scripts/gating_tile_tb.sv, scripts/proof_tile_result.sv (`make check-gating check-proofs`) | pass (r19) |
-| Scan shift through every chain | scripts/check_scan.py (`make check-scan`) | pass on the routed netlists: 24 chains, 30,118 flops (r19) |
-| Standard-cell power at TT, idle and quarter-load ratios | scripts/power_activity.py, scripts/power.tcl, scripts/check_power.py (`make check-power`) | pass: 1.93% and 35.85% on r18's extracted top; 2.02% and 33.81% on the release build with the top's wires estimated from placement |
-| Targets the command does not measure: utilization, channels, fill, SLVT share, gated flops, latency | scripts/check_targets.py (`make check-targets`) | pass (r19) |
-| Every row's supply rails reach an M5 strap of their net within 1.5 um of each end, beside the SRAMs excepted | flow/jec_top/rail_check.tcl (floorplan stage) | pass: 1.42 um (VDD) and 1.00 um (VSS) at commit d22cbf0; fails on r19's floor plan at 4.85 um |
-| No cell across a fence's edge, no fenced cell in a foreign fence, no overlapping fences | flow/jec_top/fences.tcl (`make check-fences`, and every stage) | pass (r19); fails on r15's global-route database with the 21 cells that sign-off named |
-| Flat timing across the hierarchy, both modes at SS and FF | scripts/flat_timing.tcl (`make top-flat`) | not run on a routed top: the release build cannot be extracted |
+| Four-state simulation: no control output unknown after reset | scripts/check_xprop.py (`make check-xprop`) | pass on the RTL of both levels (r27) |
+| The tile's gated clocks against the plan, and proofs of control variants that no clock shows | scripts/gating_tile_tb.sv, scripts/proof_tile_result.sv (`make check-gating check-proofs`) | pass (r27) |
+| Scan shift through every chain | scripts/check_scan.py (`make check-scan`) | pass on the routed netlists: 24 chains, 30,118 flops (r27) |
+| Standard-cell power at TT, idle and quarter-load ratios | scripts/power_activity.py, scripts/power.tcl, scripts/check_power.py (`make check-power`) | pass: 1.88% and 34.47% on r27's routed, extracted top |
+| Targets the command does not measure: utilization, channels, fill, SLVT share, gated flops, latency | scripts/check_targets.py (`make check-targets`) | pass (r27) |
+| Every row's supply rails reach an M5 strap of their net within 1.5 um of each end, beside the SRAMs excepted | flow/jec_top/rail_check.tcl (floorplan stage) | pass: 1.42 um (VDD) and 1.00 um (VSS) (r27); fails on r19's floor plan at 4.85 um |
+| No cell across a fence's edge, no fenced cell in a foreign fence, no overlapping fences | flow/jec_top/fences.tcl (`make check-fences`, and every stage) | pass (r27); fails on r15's global-route database with the 21 cells that sign-off named |
+| Flat timing across the hierarchy, both modes at SS and FF | scripts/flat_timing.tcl (`make top-flat`) | pass at SS and FF in both modes on r27's routed top: setup +19.6 ps, hold +7.9 ps at FF |
 
 ## Layout of the repository
 
