@@ -31,8 +31,8 @@ CHECK_LIBS := $(foreach vt,LVT RVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 CHECK_CELLS := $(CHECKS_DIR)/cells/cells.v
 
-.PHONY: checks check-xprop check-gating check-proofs check-scan check-power check-targets check-fences
-checks: check-xprop check-gating check-proofs check-scan check-power check-targets check-fences
+.PHONY: checks check-xprop check-gating check-survivors check-proofs check-scan check-power check-targets check-fences
+checks: check-xprop check-gating check-survivors check-proofs check-scan check-power check-targets check-fences
 
 $(CHECK_CELLS): scripts/cell_models.py
 	mkdir -p $(@D)
@@ -54,6 +54,23 @@ check-gating:
 	  > $(CHECKS_DIR)/gating/tile.log 2>&1 || true
 	grep -E '^(GATING|FIGURE)' $(CHECKS_DIR)/gating/tile.log | tee $(CHECKS_DIR)/gating/report.txt
 	grep -qx 'GATING PASS' $(CHECKS_DIR)/gating/tile.log
+
+# SURVIVORS OF THE TILE'S MUTANTS
+# The control mutants that the top's bench cannot see, each written as a
+# variant of the control, must fail the gated-clock check. A crash or a run
+# that prints no verdict is no catch.
+SURVIVOR_VARIANTS := pending_accumulate_inverted accumulate_reset_high pending_low window_never_closes \
+  decision_valid_high
+check-survivors: $(foreach variant,$(SURVIVOR_VARIANTS),$(CHECKS_DIR)/survivors/$(variant)/caught)
+
+$(CHECKS_DIR)/survivors/%/caught: scripts/tile_variant.py scripts/gating_tile_tb.sv $(TILE_RTL) tools/checks.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 scripts/tile_variant.py --variant $* --rtl rtl/jec_tile_control.sv --out $(@D)/jec_tile_control.sv \
+	  | tee $(@D)/variant.txt
+	$(CHECK_SIM) $(filter-out rtl/jec_tile_control.sv,$(TILE_RTL)) $(@D)/jec_tile_control.sv \
+	  models/ICGx1_ASAP7_75t_R.sv scripts/gating_tile_tb.sv --top gating_tile_tb > $(@D)/tile.log 2>&1 || true
+	grep -E '^GATING (PASS|FAIL [0-9]+ failures)$$' $(@D)/tile.log
+	grep -E '^GATING FAIL [0-9]+ failures$$' $(@D)/tile.log > $@
 
 # EQUIVALENT VARIANTS OF THE TILE'S CONTROL
 # Changes that no bench can see are proved to change neither the tile's result

@@ -40,6 +40,7 @@ step top-function signoff_step top-function signoff/jec_top.toml --only lock,des
 
 # THE TILE'S GATED CLOCKS AND EQUIVALENT CONTROL VARIANTS
 step tile-gating make check-gating
+step tile-survivors make check-survivors
 step tile-proofs make check-proofs
 
 # TILE FLOW TO PLACEMENT

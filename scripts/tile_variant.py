@@ -1,23 +1,42 @@
 #!/usr/bin/env python3
-"""Writes a copy of the tile's control with one named change, for the proofs of check-proofs."""
+"""Writes a copy of the tile's control with one named change, for the proofs and the survivor checks."""
 
 import argparse
 import sys
 
-# Each change: the text replaced, its replacement, and what the proof finds.
+# Each change: the edits (text replaced, replacement) and what is expected of it.
 VARIANTS = {
     "sum_done_reset_high": (
-        "      sum_done <= 1'b0;\n",
-        "      sum_done <= 1'b1;\n",
+        [("      sum_done <= 1'b0;\n", "      sum_done <= 1'b1;\n")],
         "equivalent: its reset sets sum_done only after an edge at which accumulate_rst_n was low, and "
         "result_rst_n, which follows accumulate_rst_n one cycle later, is then low too, so res_valid and "
         "res_data are held at 0 and the result gate is open either way",
     ),
     "window_never_closes": (
-        "      window_active <= !last_tree;\n",
-        "      window_active <= 1'b1;\n",
+        [("      window_active <= !last_tree;\n", "      window_active <= 1'b1;\n")],
         "not equivalent: the tree window restarts every 32 cycles and gives results for no candidate, which the "
-        "proof must find, so that a pass cannot come from a job that compares nothing",
+        "proof must find, so that a pass cannot come from a job that compares nothing; the gated clocks "
+        "of the tree window tick at idle",
+    ),
+    "pending_accumulate_inverted": (
+        [("decision_rst_n, leaf_rst_n, accumulate_rst_n, result_rst_n};",
+          "decision_rst_n, leaf_rst_n, ~accumulate_rst_n, result_rst_n};")],
+        "caught by the gated clocks: the root gate stays open after every reset",
+    ),
+    "accumulate_reset_high": (
+        [("  logic       accumulate_rst_n;\n", "  wire        accumulate_rst_n = 1'b1;\n"),
+         ("    accumulate_rst_n <= leaf_rst_n;\n", "")],
+        "caught by the gated clocks: the accumulator, context and result gates do not open in reset",
+    ),
+    "pending_low": (
+        [("  assign reset_pending = ~&{", "  assign reset_pending = 1'b0 & ~&{")],
+        "caught by the gated clocks: the root gate closes while the reset moves through the stages",
+    ),
+    "decision_valid_high": (
+        [("  logic       decision_valid;\n", "  wire        decision_valid = 1'b1;\n"),
+         ("      decision_valid <= 1'b0;\n", ""),
+         ("      decision_valid <= window_active;\n", "")],
+        "caught by the gated clocks: the root, leaf and accumulator gates tick at idle",
     ),
 }
 
@@ -29,16 +48,19 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    old, new, reason = VARIANTS[args.variant]
+    edits, reason = VARIANTS[args.variant]
     with open(args.rtl) as source:
         text = source.read()
-    if text.count(old) != 1:
-        print(f"FAIL {args.rtl} holds '{old.strip()}' {text.count(old)} times, so variant {args.variant} "
-              "no longer applies and its proof must be revised")
-        return 1
+    for old, new in edits:
+        if text.count(old) != 1:
+            print(f"FAIL {args.rtl} holds '{old.strip()}' {text.count(old)} times, so variant {args.variant} "
+                  "no longer applies and its check must be revised")
+            return 1
+        text = text.replace(old, new)
     with open(args.out, "w") as out:
-        out.write(text.replace(old, new))
-    print(f"variant {args.variant}: '{old.strip()}' becomes '{new.strip()}'; {reason}")
+        out.write(text)
+    changes = "; ".join(f"'{old.strip()}' becomes '{new.strip()}'" for old, new in edits)
+    print(f"variant {args.variant}: {changes}; {reason}")
     return 0
 
 
