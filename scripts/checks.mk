@@ -129,7 +129,7 @@ endif
 	  --models $(CHECK_CELLS) models/fakeram7_64x256.sv --bench-list tb/jec_top_tb.f \
 	  --runs $(POWER_RUNS) --out $(CHECKS_DIR)/power/activity | tee $(CHECKS_DIR)/power/activity.txt
 	for run in $(POWER_RUNS); do \
-	  TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_SPEF=$(POWER_TILE_SPEF) \
+	  TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_SPEF=$(POWER_TILE_SPEF) TOP_TREE=$(POWER_TOP_TREE) \
 	    TOP_SPEF=$(CHECKS_DIR)/power/jec_top.spef VCD=$(CHECKS_DIR)/power/activity/$$run.vcd \
 	    REPORT=$(CHECKS_DIR)/power/$$run.json \
 	    $(call LAYOUT,scripts/power.tcl,$(CHECKS_DIR)/power/$$run.log) || tail -20 $(CHECKS_DIR)/power/$$run.log; \
