@@ -42,7 +42,7 @@ TILE_CORNER_SETUP := $(TILE_FLOW)/setup.tcl flow/common/corners.tcl flow/common/
   flow/common/session.tcl flow/common/layers.tcl tools/tools.mk
 
 .PHONY: tile tile-synth tile-floorplan tile-global tile-place tile-shift tile-check tile-equiv-synth tile-equiv \
-  tile-cts tile-equiv-cts tile-groute tile-route tile-gds tile-views
+  tile-cts tile-equiv-cts tile-groute tile-route tile-equiv-routed tile-gds tile-views
 tile: tile-place tile-shift tile-check tile-equiv-synth tile-equiv
 tile-synth: $(TILE_NETLIST)
 tile-floorplan: $(TILE_DIR)/floorplan/floorplan.odb
@@ -52,6 +52,7 @@ tile-shift: $(TILE_DIR)/shift/timing.rpt
 tile-check: $(TILE_DIR)/check/floorplan.rpt
 tile-equiv-synth: $(TILE_DIR)/equiv_synth/passed
 tile-equiv: $(TILE_DIR)/equiv_place/passed
+tile-equiv-routed: $(TILE_DIR)/equiv_repair/passed
 tile-cts: $(TILE_DIR)/cts/cts.odb $(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/cts/timing_$(corner).rpt)
 tile-equiv-cts: $(TILE_DIR)/equiv_cts/passed
 tile-groute: $(TILE_DIR)/groute/groute.odb $(TILE_DIR)/groute/congestion.png \
@@ -59,7 +60,7 @@ tile-groute: $(TILE_DIR)/groute/groute.odb $(TILE_DIR)/groute/congestion.png \
 tile-route: $(TILE_DIR)/repair/repaired.odb \
   $(foreach stage,route repair,$(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/$(stage)/timing_$(corner).rpt))
 tile-gds: $(TILE_DIR)/gds/jec_tile.gds
-tile-views: $(TILE_DIR)/abstract/jec_tile.lef $(TILE_DIR)/abstract/jec_tile.v \
+tile-views: $(TILE_DIR)/abstract/jec_tile.lef $(TILE_DIR)/abstract/jec_tile.v $(TILE_DIR)/abstract/jec_tile_pwr.v \
   $(foreach view,slow typical fast,$(TILE_DIR)/abstract/jec_tile_$(view).lib)
 
 # Synthesis
@@ -214,7 +215,7 @@ $(TILE_DIR)/abstract/jec_tile.lef: $(TILE_DIR)/abstract.inputs
 	$(TILE_ENV) OUT_DIR=$(@D) ROUTED_DB=$(TILE_DIR)/repair/repaired.odb \
 	  $(call LAYOUT,$(TILE_FLOW)/abstract.tcl,$(@D)/abstract.log) || (tail -20 $(@D)/abstract.log; false)
 	grep -E '^  (SIZE|PIN VDD|PIN VSS)' $@
-$(TILE_DIR)/abstract/jec_tile.v: $(TILE_DIR)/abstract/jec_tile.lef
+$(TILE_DIR)/abstract/jec_tile.v $(TILE_DIR)/abstract/jec_tile_pwr.v: $(TILE_DIR)/abstract/jec_tile.lef
 
 $(TILE_DIR)/abstract/views.sdc: constraints/jec_tile.sdc $(TILE_DIR)/abstract/jec_tile.lef
 	sed '/^set_driving_cell/d' $< > $@
@@ -240,14 +241,16 @@ $(TILE_DIR)/check/floorplan.rpt: $(TILE_DIR)/check.inputs
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(@D)/check.log 2>&1 || (grep -E '^(FAIL|Error)' $(@D)/check.log; false)
 	tail -1 $(@D)/check.log
 
-# Equivalence of the synthesized, placed and post-CTS netlists with the RTL,
-# with scan held off and the chain output left out
+# Equivalence of the synthesized, placed, post-CTS and repaired routed
+# netlists with the RTL, with scan held off and the chain output left out
 $(TILE_DIR)/equiv_synth.inputs: $(TILE_NETLIST) $(TILE_RTL) tools/tools.mk tools/drop_output.py
 $(TILE_DIR)/equiv_place.inputs: $(TILE_DIR)/place/placed.odb $(TILE_RTL) tools/tools.mk tools/drop_output.py
 $(TILE_DIR)/equiv_synth/passed: NETLIST := $(TILE_NETLIST)
 $(TILE_DIR)/equiv_place/passed: NETLIST := $(TILE_DIR)/place/placed.v
 $(TILE_DIR)/equiv_cts.inputs: $(TILE_DIR)/cts/cts.odb $(TILE_RTL) tools/tools.mk tools/drop_output.py
 $(TILE_DIR)/equiv_cts/passed: NETLIST := $(TILE_DIR)/cts/cts.v
+$(TILE_DIR)/equiv_repair.inputs: $(TILE_DIR)/repair/repaired.odb $(TILE_RTL) tools/tools.mk tools/drop_output.py
+$(TILE_DIR)/equiv_repair/passed: NETLIST := $(TILE_DIR)/repair/repaired.v
 $(TILE_DIR)/equiv_%/passed: $(TILE_DIR)/equiv_%.inputs
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	tools/drop_output.py $(NETLIST) $(@D)/in/net.v scan_out

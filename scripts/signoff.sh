@@ -39,6 +39,7 @@ done
 
 # OWN CHECKS
 run flat-timing make top-flat
+run tile-equivalence make tile-equiv-routed
 run own-checks make checks
 
 echo "failed: ${failures[*]:-none}"
