@@ -80,5 +80,6 @@ set file [open $lef w]
 puts -nonewline $file [string replace $text $start $end-1 $obstructions]
 close $file
 
-# NETLIST
+# NETLISTS
 write_verilog $out_dir/$design.v
+write_verilog -include_pwr_gnd $out_dir/${design}_pwr.v

@@ -50,6 +50,44 @@ if {[info exists ::env(WRITTEN_SPEF)]} {
   puts "Views: SPEF of $extracted nets"
 }
 
+# PORT TIMING
+# Worst slack of each group of ports at this corner, from the functional
+# constraints with their port drivers, for the integration notes
+if {[info exists ::env(PORT_REPORT)]} {
+  read_spef $::env(SPEF)
+  set groups {
+    candidates {input {cand_* rst_n}}
+    results {output res_*}
+    fabric_inputs {input {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}}
+    fabric_outputs {output {ahb_hreadyout ahb_hresp ahb_hrdata*}}
+  }
+  set report [open $::env(PORT_REPORT) w]
+  puts $report "corner $::env(CORNER)"
+  dict for {group spec} $groups {
+    lassign $spec direction patterns
+    set ports [get_ports $patterns]
+    foreach {check delay} {setup max hold min} {
+      if {$direction eq "input"} {
+        set paths [find_timing_paths -from $ports -path_delay $delay -group_path_count 1 -unique_paths_to_endpoint]
+      } else {
+        set paths [find_timing_paths -to $ports -path_delay $delay -group_path_count 1 -unique_paths_to_endpoint]
+      }
+      if {[llength $paths] == 0} {
+        error "views: no $check path at the $group ports"
+      }
+      set worst [lindex $paths 0]
+      foreach path $paths {
+        if {[get_property $path slack] < [get_property $worst slack]} {
+          set worst $path
+        }
+      }
+      puts $report [format "%s %s %.1f ps %s to %s" $group $check [get_property $worst slack] \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    }
+  }
+  close $report
+}
+
 # TIMING MODEL
 # Every driver with a load must have extracted wires, or the model would time
 # it at no load. The report also lists outputs left open, such as a full
