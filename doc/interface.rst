@@ -49,6 +49,14 @@ core is rows and columns 1 to 3, the centre is (2, 2) and the ring is every
 region with r or c equal to 0 or 4. cand_veto[3(r-1)+(c-1)] belongs to core
 region (r, c).
 
+The regions follow the regional trigger's format, a 10-bit transverse energy
+sum of 4x4 trigger towers with one overflow bit, and a region's tau-veto bit
+is set when more than two of its towers are active in ECAL or HCAL (CMS
+Regional Calorimeter Trigger Jet Logic, section 3). The core is the 3x3 jet window
+around the central region, and a candidate without any veto bit set in that
+window is a tau candidate (Performance of the CMS Global Calorimeter Trigger,
+section 2). The block takes these fields as given and checks none of them.
+
 There is no backpressure. The input register samples cand_* on every clk edge
 (cycle 0 of the candidate) and applies these rules:
 

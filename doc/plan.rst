@@ -45,8 +45,11 @@ counts are kept in the run table.
 Function
 --------
 
-A region with its overflow flag set counts as 1023 in every sum, in the median
-and in every feature. Regions are numbered as in the interface note: row 0 is
+The candidate's regions, its 3x3 jet window and its veto bits are those of the
+calorimeter trigger (CMS Regional Calorimeter Trigger Jet Logic, section 3,
+and Performance of the CMS Global Calorimeter Trigger, section 2), as the
+interface note gives them. A region with its overflow flag set counts as 1023
+in every sum, in the median and in every feature. Regions are numbered as in the interface note: row 0 is
 the north row, column 0 the west column, the core is rows and columns 1 to 3,
 the centre is (2, 2) and the ring is the sixteen regions with r or c equal to 0
 or 4.
