@@ -88,8 +88,8 @@ requirements and the changed plan alone. Six faults and one gap were found.
 Finding  Severity Failing case                               Fix                                          Covered by
 ======== ======== ========================================== ============================================ ===================================
 CR-1     high     registers in the column-channel stubs      hub registers that drive a tile pin are      top detailed route (r18 clean, r19
-                  reach their pins along the row channel on  placed under that pin, farthest first, up    73 violations), channel fill in
-                  about 250 M4 tracks for about 400 wires,   to 54% of the row channel                    the floorplan check; open
+                  reach their pins along the row channel on  placed under that pin, farthest first, up    73 violations, r26 to r28 clean),
+                  about 250 M4 tracks for about 400 wires,   to 54% of the row channel                    channel fill in the floorplan check
                   and the thinner grid does not touch that
                   cut
 CR-2     high     16 um pads drawn on M9 would cover straps  the bumps are the chip's, above M9, and      top LEF check (each bump a pin of

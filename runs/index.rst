@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Slack is at SS (setup) and at
 the corner named (hold), with 5% OCV and 28 ps of setup uncertainty. Area is
-the standard-cell area and the utilization of the core. Figures marked (so)
+the standard-cell area and the utilization of the core. For the top's rows
+before r28 it is the die's outline, because their cell area was not kept. Figures marked (so)
 are from the sign-off command, (pl) from placement where the row's stage gave
 none, and (gr) from the repaired global route where the detailed route could
 not be extracted; the rest are the flow's own reports. DRC counts the
@@ -35,7 +36,7 @@ r17 top   whole sign-off, thin grid  +19.4 (so)  0      +2.0 (so)     0        3
 r18 tile  whole sign-off, fed at M6  +27.8 (so)  0      +8.4 (FF, so) 0        0      1,439 um2, 73.8%  3d082f2
 r18 top   whole sign-off, under pins +8.7 (so)   0      +6.4 (so)     1        0      373.7 x 239.8 um  3d082f2
 r19 tile  release sign-off           +32.3 (so)  0      +7.1 (FF, so) 0        0      1,439 um2, 73.8%  57904ae
-r19 top   release sign-off           -27.1 (so)  -27    +0.5 (so)     yes      73     373.7 x 239.8 um  57904ae
+r19 top   release sign-off           -27.1 (so)  -27    +0.5 (so)     not kept 73     373.7 x 239.8 um  57904ae
 r20 top   route, channel straps      +15.0 (gr)  0      -14.5 (FF,gr) 0        122    373.7 x 239.8 um  trial
 r21 top   groute, group 3 buffers    -39.3 (gr)  -100   -17.1 (FF,gr) 6        n/a    373.7 x 239.8 um  trial
 r22 top   route, gates out           +78.8 (gr)  0      +8.3 (FF, gr) 0        76     373.7 x 239.8 um  trial

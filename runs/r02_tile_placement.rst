@@ -17,6 +17,15 @@ clocks.
   Worst setup slack 22.5 ps, total negative slack 0.0 ps
   Worst hold slack 10.4 ps
 
+=============== ==================================== ==========================
+Figure          Trial synthesis at depth 5 (r01)      Placed with scan (r02)
+=============== ==================================== ==========================
+Cells           12,525 (11,531 with registers kept)   13,347
+Cell area       1,627.7 um2 with registers kept       1,946.8 um2
+Utilization     58% of the core, by its sizing        69.4% (70.0% with taps)
+Worst setup     -63 ps (synthesis estimate)           +22.5 ps (placement)
+=============== ==================================== ==========================
+
 The worst path runs from the candidate register (candidate_energy[88])
 through the largest-neighbour compare tree to the f4 feature register, about
 24 cells. The next is the last median layer into the density register.
