@@ -32,6 +32,10 @@ VARIANTS = {
         [("  assign reset_pending = ~&{", "  assign reset_pending = 1'b0 & ~&{")],
         "caught by the gated clocks: the root gate closes while the reset moves through the stages",
     ),
+    "tile_active_high": (
+        [("  assign tile_active = cand_valid\n", "  assign tile_active = 1'b1 | cand_valid\n")],
+        "caught by the gated clocks: the root gate is open at idle",
+    ),
     "decision_valid_high": (
         [("  logic       decision_valid;\n", "  wire        decision_valid = 1'b1;\n"),
          ("      decision_valid <= 1'b0;\n", ""),
