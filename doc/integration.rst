@@ -11,10 +11,10 @@ carries its supply mesh on M8 and M9 and is fed from a bump array on M9.
 The function and the registers are given in the Ruapehu-JEC interface note,
 and the floorplan is derived in the Ruapehu-JEC plan, section Floorplan.
 
-Both levels are signed off in release 1.0 (commit 5393c38, run r27, whose
-top layout is the same as run r26's). The figures below come from those two
-runs, with flat timing and the project's own checks passing on the routed,
-extracted top. Each figure below names the run it comes from.
+Both levels are signed off in release 1.0 (commit dd849f8, run r28, whose
+top layout is the same as runs r26's and r27's). The figures below come from
+run r28, with flat timing and the project's own checks passing on the routed,
+extracted top, unless they name another run.
 
 Pins
 ----
@@ -27,8 +27,9 @@ Edge        Layer Ports                          Position (um)               Ord
 =========== ===== ============================== =========================== ==========================
 west        M4    cand_valid, cand_first,        x = 0, y = 78.636 to        set by the pin placer
                   cand_energy, cand_overflow,    173.580                     for wire length, not in
-                  cand_veto, cand_position                                   bit order
-                  (295 pins)
+                  cand_veto, cand_position                                   bit order, and listed
+                  (295 pins)                                                 pin by pin in
+                                                                             jec_top_pins.csv
 south       M5    AHB-Lite, hclk, hresetn        y = 0, x = 2.028 to 43.980  set by the pin placer
                   (92 pins)
 south       M5    rst_n                          y = 0, x = 159.564
@@ -98,23 +99,24 @@ the pad. The rest of the mesh is an obstruction, strap by strap.
 
 Of the 2% static drop allowed for the block, 1.5% is the top's share and 0.5%
 the tiles'. The tile reads 0.42%, fed only where the top's M6 straps cross its
-M5 pins (run r27). The top reads 1.35% on VDD and 1.19% on VSS (run r27),
-worst at clock buffers in the west band. Both figures count each SRAM at
-5 mW, which is an estimate.
+M5 pins (run r28). The top reads 1.35% on VDD and 1.19% on VSS (run r28),
+worst at clock buffers in the west band. The top's figures count each SRAM
+at 5 mW, which is an estimate. The tile holds no SRAM.
 
 Power
 -----
 
 Standard-cell power at TT (0.70 V, 25 C), computed on the routed, extracted
 top with each tile's own parasitics, from the gate-level activity of the
-bench's workload, quarter-load and idle runs (make check-power, run r26):
+bench's workload, quarter-load and idle runs, with every clock propagated
+through the top's tree and the tiles' (make check-power, run r28):
 
 =========== =============== ============ ==================== ==============================
 Load        Standard cells  Ratio        SRAMs (estimate)     Ratio with SRAMs (estimate)
 =========== =============== ============ ==================== ==============================
-full        91.84 mW        100%         6.93 mW
-quarter     31.66 mW        34.47%       6.93 mW              39.07%
-idle        1.73 mW         1.88%        5.98 mW              7.80%
+full        91.87 mW        100%         6.93 mW
+quarter     31.67 mW        34.47%       6.93 mW              39.07%
+idle        1.72 mW         1.87%        5.98 mW              7.79%
 =========== =============== ============ ==================== ==============================
 
 The targets are at most 45% at quarter load and at most 16% at idle. The
@@ -139,7 +141,7 @@ between them. Both clocks must run while their resets are low, because the
 resets are synchronous.
 
 The insertion delays below are mean clock arrivals on the routed,
-extracted top of run r26, derates included. The port registers' means come
+extracted top of run r28, derates included. The port registers' means come
 from the sign-off command at each corner. The tiles' internal registers,
 reached through each tile's own tree, come from flat timing at SS and FF
 (make top-flat), which gives one mean for each tile.
@@ -158,7 +160,7 @@ hclk   port registers (so)              174.2    129.9    105.6
 The port budgets count from the mean clock arrival at the port registers
 (the input stage's and the output stage's). Sign-off holds each of them
 within 47 ps of that mean, and the farthest lies 39.4 ps from it at SS
-(run r26).
+(run r28).
 
 Resets
 ------
@@ -234,17 +236,32 @@ Cell and net delays carry 5% derates, and the SRAM's arcs 10%, because its
 model is typical only. The scan budgets above are those of functional mode,
 and shift mode is given under Scan.
 
-====== ====================== ================ ================ =================
-Corner Supply and temperature Output setup     Output hold      Worst input path
-====== ====================== ================ ================ =================
-SS     0.63 V, 100 C          +291.4 ps        +155.7 ps        hold +18.2 ps
-TT     0.70 V, 25 C           +433.4 ps        +98.0 ps         hold +11.5 ps
-FF     0.77 V, 0 C            +484.8 ps        +63.1 ps         met
-====== ====================== ================ ================ =================
+The worst slack of each group of ports at each corner, from the views' port
+reports (ports_slow.rpt, ports_typical.rpt and ports_fast.rpt of make
+top-views, run r28), in functional mode with the port drivers and loads
+above:
 
-The slacks are the sign-off command's on run r26 in functional mode. The
-timing models (jec_top_slow.lib, jec_top_typical.lib and jec_top_fast.lib)
-carry these port arcs for the chip's own timing.
+============== ====== ========== ========== ====================================
+Ports          Corner Setup (ps) Hold (ps)  Worst setup path
+============== ====== ========== ========== ====================================
+cand_*, rst_n  SS     +150.4     +52.1      cand_valid to the input stage's
+               TT     +252.4     +37.5      clock gate enable
+               FF     +303.3     +24.2
+res_*          SS     +291.3     +122.0     res_data[7] from its output
+               TT     +394.6     +71.7      register
+               FF     +454.0     +40.4
+AHB-Lite in    SS     +576.7     +16.3      ahb_hready to the slave's write
+               TT     +742.2     +8.9       register
+               FF     +833.4     +4.2
+AHB-Lite out   SS     +725.2     +151.2     ahb_hrdata[27] from the read
+               TT     +848.7     +97.6      select register
+               FF     +917.5     +67.5
+============== ====== ========== ========== ====================================
+
+The views' extraction carries more capacitance than the sign-off command's,
+so these slacks differ a little from sign-off's, which passes every port path
+at every corner. The timing models (jec_top_slow.lib, jec_top_typical.lib and
+jec_top_fast.lib) carry these port arcs for the chip's own timing.
 
 Ensemble load and switch
 ------------------------
@@ -323,7 +340,7 @@ tile's own global placement stage.
 Chains   Clock Flops in each               Through
 ======== ===== =========================== ============================================
 0 to 15  clk   1,338                       tile 0 to tile 15, one chain each
-16 to 22 clk   1,159, chain 21 has 1,160   the top's core flops, in strips from west to
+16 to 22 clk   1,159, chain 22 has 1,160   the top's core flops, in strips from west to
                                            east
 23       hclk  596                         the top's fabric flops
 ======== ===== =========================== ============================================
@@ -358,7 +375,9 @@ jec_top_pins.csv         all           every signal pin with its edge, layer and
 jec_top.v                all           netlist without supply pins, fillers and
                                        taps, for timing and simulation
 jec_top_pwr.v            all           netlist of every cell with supply pins
-jec_top.spef             SS, TT, FF    extracted wires of the top's own nets
+jec_top_slow.spef        SS            extracted wires of the top's own nets
+jec_top_typical.spef     TT            the same extraction
+jec_top_fast.spef        FF            the same extraction
 jec_top_slow.lib         SS            timing model, library jec_top_slow
 jec_top_typical.lib      TT            timing model, library jec_top_typical
 jec_top_fast.lib         FF            timing model, library jec_top_fast
@@ -366,6 +385,18 @@ jec_top_func.sdc         functional    the functional constraints, written
                                        back with their port budgets fixed to
                                        a register of this layout
 jec_top_shift.sdc        shift         the same for shift mode
+jec_tile.lef             all           the tile's abstract, M1 to M5 blocked
+jec_tile.v               all           the tile's netlist without supply pins
+jec_tile_pwr.v           all           the tile's netlist with supply pins
+jec_tile_slow.spef       SS            the tile's extracted wires, one copy
+jec_tile_typical.spef    TT            for each of the sixteen instances
+jec_tile_fast.spef       FF
+jec_tile_slow.lib        SS            the tile's timing models, one session
+jec_tile_typical.lib     TT            a corner, as the top's
+jec_tile_fast.lib        FF
+ports_slow.rpt           SS            worst slack of each group of ports,
+ports_typical.rpt        TT            described under Port timing
+ports_fast.rpt           FF
 ======================== ============= ==========================================
 
 The abstract's SIZE is the L's bounding box, because the kit's technology LEF
@@ -376,8 +407,13 @@ outline, the blockages, the pins and a port of each rail at every pad are as
 described here.
 
 The kit's extraction rules hold a single model, so one extraction serves all
-three corners. The wires are thus at nominal resistance and capacitance at
-every corner, and only the cells change. Each timing model is written in a
+three corners, and each corner's SPEF is a copy of it. The wires are thus at
+nominal resistance and capacitance at every corner, and only the cells
+change. The views' SPEF comes from the layout tool's extractor. The sign-off
+command extracts the same layout with its own. On run r28 a net of the views
+carried 14% more capacitance than in the sign-off command's extraction on
+average (10% at the median, 6% over all nets), so timing from the views is
+somewhat pessimistic for setup. Each timing model is written in a
 session that loads its own corner alone, from the functional constraints
 without their port drivers, because the model would otherwise count the
 clock port's driver into every arc. The models carry no path exceptions with
@@ -386,11 +422,9 @@ constraint files need none of the flow's own procedures and read with the
 netlist alone.
 
 The netlists are hierarchical. They instantiate fakeram7_64x256, whose LEF
-and Liberty come with the ASAP7 platform, and jec_tile, whose views ``make
-tile-views`` builds. The tile's netlist and its timing models at the three
-corners lie in build/jec_tile/abstract (jec_tile.v, jec_tile_slow.lib,
-jec_tile_typical.lib and jec_tile_fast.lib), and its extracted wires in
-build/jec_tile/repair/repaired.spef.
+and Liberty come with the ASAP7 platform, and jec_tile, whose views lie in
+the same folder, copied from build/jec_tile/abstract and the tile's repaired
+extraction (build/jec_tile/repair/repaired.spef).
 
 While extraction refuses the layout, ``make top-views`` stops at the SPEF
 with that message, after the GDS, the abstract, the pin list and the
@@ -403,8 +437,8 @@ What is not checked
 * The views' own checks were seen to fail, on run r18's database, on a
   database without wires, a layout with a short added, a SPEF from placement
   estimates, and abstracts with a layer left open, a shape in the notch, a
-  pin under a blockage or a pad without a port. On run r26 they pass.
-* Flat timing passes on run r26's routed top at SS and FF in both modes, with
+  pin under a blockage or a pad without a port. On run r28 they pass.
+* Flat timing passes on run r28's routed top at SS and FF in both modes, with
   +19.6 ps of setup (inside tile 13) and +7.9 ps of hold at FF. It times
   the netlists with each copy's parasitics, not the timing models.
 * Every SRAM figure rests on a model that has a typical view only. Its
@@ -415,3 +449,17 @@ What is not checked
   them.
 * The scan shift of all 24 chains (30,118 flops) passed on the release
   build's routed netlists.
+* DRC ran the flow's KLayout deck, since the kit has no sign-off deck, on a
+  sample of the top's windows of 10 um: 183 of 912 in the release run and
+  183 more in a second draw on the same layout (seed 1), all clean. Markers
+  in the 15 rules that stock blocks also break are not judged.
+* LVS extracts no devices. It traces the GDS's metal and vias to the cells'
+  pins, and at the top it traces each tile only to its pins. The tile's own
+  run traces its inside.
+* The kit has no antenna rules, so no antenna check was made at either
+  level. The chip's own antenna check should cover the nets that cross the
+  block's edge.
+* Equivalence was checked with scan_en held at 0, without the scan outputs.
+  The scan shift check covers the chains.
+* The power figures leave out glitches, since the activity comes from a
+  simulation without cell delays.

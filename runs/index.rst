@@ -12,6 +12,12 @@ router's violations left at the end of the flow. Rows marked "trial" were run
 from the working tree between commits. The record of each run gives its
 reports and what it left unchecked.
 
+The sign-off excerpts (the .txt files) hold each run's check lines and its
+verdict. They leave out the first line, which names the log folder, and the
+figures line. Runs made in a checkout with no copy of the specification's
+locked limits beside it (r18, r19 and r27) also lose their lock line,
+which there reads not applicable, as their verdict lines say.
+
 === ===== ========================== =========== ====== ============= ======== ====== ================= =======
 Run Level Stage reached              WNS ps      TNS ps Hold ps       Overflow DRC    Area              Commit
 === ===== ========================== =========== ====== ============= ======== ====== ================= =======
@@ -46,4 +52,6 @@ r25 top   route, leaves swapped      +75.5 (gr)  0      -63.7 (gr)    30       1
 r26 top   whole sign-off, ECO split  +62.8 (so)  0      +6.2 (FF, so) 0        0      373.7 x 239.8 um  c50ed52
 r27 tile  release sign-off           +32.3 (so)  0      +7.1 (FF, so) 0        0      1,439 um2, 73.8%  5393c38
 r27 top   release sign-off           +62.8 (so)  0      +6.2 (FF, so) 0        0      373.7 x 239.8 um  5393c38
+r28 tile  release sign-off, lock     +32.3 (so)  0      +7.1 (FF, so) 0        0      1,439 um2, 73.8%  dd849f8
+r28 top   release sign-off, lock     +62.8 (so)  0      +6.2 (FF, so) 0        0      6,106 um2, 49.9%  dd849f8
 === ===== ========================== =========== ====== ============= ======== ====== ================= =======

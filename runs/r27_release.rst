@@ -60,4 +60,6 @@ idle        1.73 mW   1.88%    7.80% (SRAMs 5.98 mW)
 =========== ========= ======== ========================================
 
 Excerpts of the release runs' reports are in r27_jec_tile_release.txt and
-r27_jec_top_release.txt.
+r27_jec_top_release.txt. They leave out three lines of each run: the first,
+which names the log folder, the lock line (not applicable, as above) and the
+figures line.

@@ -10,54 +10,53 @@ and a tau flag 35 cycles later. The block is hardened on ASAP7 at 1.0625 GHz
 top that holds the two tree ensembles in two 64 x 256 SRAMs and an AHB-Lite
 slave on a 400 MHz fabric clock.
 
-![Routed top of run r27: sixteen tiles, the SRAMs in the west band, signal wires on M2 to M7](runs/jec_top_routed.png)
+![Routed top of run r28: sixteen tiles, the SRAMs in the west band, signal wires on M2 to M7](runs/jec_top_routed.png)
 
-The picture is the routed top of runs r26 and r27 (373.7 x 239.8 um,
-the same layout from commits `c50ed52` and `5393c38`), with the power grid
-hidden. It is made by `make pictures`.
+The picture is the routed top of release 1.0 (run r28, 373.7 x 239.8 um),
+with the power grid hidden. It is made by `make pictures`.
 
 ## Targets
 
-**Both levels are signed off.** Release 1.0 is commit `5393c38`. One
+**Both levels are signed off.** Release 1.0 is commit `dd849f8`. One
 `make signoff` from a clean checkout of it, into an empty build folder,
-built both levels, the top's views, flat timing and the own checks, and
-passed; the sign-off command was then run with `--release` on that build
-(run r27):
+built both levels, the top's views, flat timing, the routed tile's
+equivalence proof and the own checks, and passed; the sign-off command was
+then run with `--release` on that build (run r28):
 
-    SIGNOFF PASS jec_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
-    SIGNOFF PASS jec_top: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS jec_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS jec_top: 31 passed; not applicable: frozen, antenna, faults
 
-The figures below are those of r27 unless a row names another run; the
-top's layout is the same as that of run r26, which wrote the top's record
-row. Figures name their run (records in runs/); "so" marks a figure of the
-sign-off command.
+The figures below are those of r28 unless a row names another run. Figures
+name their run (records in runs/); "so" marks a figure of the sign-off
+command.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS | 0.941 ns | tile +32.3 ps (so); top +62.8 ps (so); flat +19.6 ps | r27 | met |
-| Hold, also at FF | 8 ps uncertainty | tile +7.1 ps at FF (so); top +6.2 ps at FF (so); flat +7.9 ps at FF | r27 | met |
-| Setup uncertainty and 5% OCV | 28 ps | in every SDC, checked by sign-off at both levels | r27 | in place |
-| Candidate input delay | 0.376 ns | in the SDC; port paths met (so) | r27 | met |
-| Result output delay | 0.329 ns | in the SDC; port paths met, +291.4 ps at SS (so) | r27 | met |
-| AHB-Lite delays | 1.375 ns both ways | in the SDC; port paths met (so) | r27 | met |
-| Tile utilization | 58% | 57.99% (synthesized cell area over core) | r27 (make checks) | met |
-| Channels between tiles | at most 12 um | 11.77 um columns, 11.88 um rows; row channel fill 49.2% and 56.9% against 58% | r27 (make checks) | met |
-| Outline at RTL freeze | fixed | tile 46.548 x 46.440 um, die 373.680 x 239.760 um (so: die_area_um2 goal) | r27 | met |
-| Latency | at most 44 cycles, equal for every tile | 35 cycles, spread 0 (so) | r27 | met |
-| Throughput | 16 candidates per crossing of 26.6 cycles | 16 per crossing at 26.48 cycles, 0.604 a cycle (so) | r27 | met |
-| SLVT share | at most 35% of cells | 1.46% of all cells (tile 1.67%, top 0.45%) | r27 (make checks) | met |
-| Flops behind clock gates | at least 90% | 99.41% (tile 100%, top 97.94%) | r27 (make checks) | met |
-| Idle power | at most 16% of full load | 1.88% of 91.84 mW at TT; 7.80% with the SRAMs' typical-only figures (an estimate) | r27 (make check-power) | met |
-| Quarter-load power | at most 45% of full load | 34.47%; 39.07% with the SRAMs (an estimate) | r27 (make check-power) | met |
-| Static IR drop | 2% per rail (tile 0.5%, top 1.5%) | tile 0.42% (so); top 1.35% VDD and 1.19% VSS (so) | r27 | met |
-| Routing, DRC and LVS | clean | both levels clean (so) | r27 | met |
-| Clock slew and port skew | sign-off limits | top clock slew 59.2 ps at TT against 60 ps, port skew 39.4 ps against 47.05 ps (so) | r27 | met |
-| Data slew | 320 ps | top worst 285 ps at SS (so) | r27 | met |
+| Core clock at SS | 0.941 ns | tile +32.3 ps (so); top +62.8 ps (so); flat +19.6 ps | r28 | met |
+| Hold, also at FF | 8 ps uncertainty | tile +7.1 ps at FF (so); top +6.2 ps at FF (so); flat +7.9 ps at FF | r28 | met |
+| Setup uncertainty and 5% OCV | 28 ps | in every SDC, checked by sign-off at both levels | r28 | in place |
+| Candidate input delay | 0.376 ns | in the SDC; candidate ports +150.4 ps setup and +52.1 ps hold at SS (views' port report) | r28 | met |
+| Result output delay | 0.329 ns | in the SDC; result ports +291.3 ps setup and +122.0 ps hold at SS (views' port report) | r28 | met |
+| AHB-Lite delays | 1.375 ns both ways | in the SDC; fabric inputs +576.7 ps, outputs +725.2 ps setup at SS (views' port report) | r28 | met |
+| Tile utilization | 58% | 57.99% of the core by synthesized cell area, which set the outline at RTL freeze; 73.8% placed and routed, with scan flops, clock tree and repair buffers (so) | r28 (make checks) | met |
+| Channels between tiles | at most 12 um | 11.77 um columns, 11.88 um rows; row channel fill 49.2% and 56.9% against 58% | r28 (make checks) | met |
+| Outline at RTL freeze | fixed | tile 46.548 x 46.440 um, die 373.680 x 239.760 um (so: die_area_um2 goal) | r28 | met |
+| Latency | at most 44 cycles, equal for every tile | 35 cycles, spread 0 (so) | r28 | met |
+| Throughput | 16 candidates per crossing of 26.6 cycles | 16 per crossing at 26.48 cycles, 0.604 a cycle (so) | r28 | met |
+| SLVT share | at most 35% of cells | 1.46% of all cells (tile 1.67%, top 0.45%) | r28 (make checks) | met |
+| Flops behind clock gates | at least 90% | 99.41% (tile 100%, top 97.94%) | r28 (make checks) | met |
+| Idle power | at most 16% of full load | 1.87% of 91.87 mW at TT; 7.79% with the SRAMs' typical-only figures (an estimate) | r28 (make check-power) | met |
+| Quarter-load power | at most 45% of full load | 34.47%; 39.07% with the SRAMs (an estimate) | r28 (make check-power) | met |
+| Static IR drop | 2% per rail (tile 0.5%, top 1.5%) | tile 0.42% (so); top 1.35% VDD and 1.19% VSS (so) | r28 | met |
+| Routing, DRC and LVS | clean | both levels clean (so), within what the checks cover (below) | r28 | met |
+| Clock slew and port skew | sign-off limits | top clock slew 59.2 ps at TT against 60 ps, port skew 39.4 ps against 47.05 ps (so) | r28 | met |
+| Data slew | 320 ps | top worst 285 ps at SS (so) | r28 | met |
 | Tile size | planned 20,000 cells | 8,040 at depth 4, nearest depth whose top routes | r06 | recorded |
 
 The static drop, the sign-off command's power and every figure that
 includes the SRAMs rest on the SRAMs' typical-only model, so they are
-estimates.
+estimates. The port slacks come from the views' own extraction (make
+top-views), which carries more capacitance than the sign-off command's.
 
 ## What is closed and what is open
 
@@ -67,20 +66,25 @@ Closed:
   both levels, frozen at 9d930bc with the outlines (doc/plan.rst, RTL
   freeze), and changed since only for the banked trunk enables that run r15's
   setup miss called for. The self-checking testbench passes with 100% line
-  and branch coverage and the mutant bars at both levels.
+  and branch coverage and the mutant bars at both levels. Every mutant that
+  survives the release runs is caught by a project check or proved
+  equivalent (doc/release.rst, Surviving mutants).
 * The review cases of the plan and of the changes made for closure
   (doc/design_review.rst), each with its covering run.
 * Both levels pass the sign-off command, also with `--release`, from one
-  `make signoff` of a clean checkout (r27), the top with its record row in
-  runs/signoff.csv, and flat timing and the project's own checks pass on the
-  routed, extracted top.
+  `make signoff` of a clean checkout (r28), lock included, the top with its
+  record row in runs/signoff.csv, and flat timing, the routed tile's
+  equivalence proof and the project's own checks pass on the routed,
+  extracted layout.
 * The top's route: the tiles' M7 straps end before the pin edge, where the
   last markers of r24 stood, and the route closes with no violation.
 * Hold, data slews and clock slew at the top: the ECO stage reads the
   constraints again on the extracted wires, splits the long trunk wires and
   repairs hold on routed wires, and the tree's leaves are BUFx6f.
-* The hand-off views (`make top-views`) and the integration notes
-  (doc/integration.rst).
+* The hand-off views (`make top-views`: GDS, LEF, netlists with and without
+  supply pins, a SPEF and a timing model for each corner, the SDC of each
+  mode, the tile's views beside them and the port slacks) and the
+  integration notes (doc/integration.rst).
 * CI (`make ci`) passes in a fresh clone with an empty home folder.
 
 Open:
@@ -88,8 +92,15 @@ Open:
 * signoff/pending is empty: no check of the sign-off command is open.
 * The tile is 8,040 cells against the planned 20,000 (r01, r06).
 * Margins are thin at the top: clock slew 59.2 ps against 60 ps, hold
-  +6.2 ps at FF, port register skew 39.4 ps against 47.05 ps. doc/release.rst
-  lists these and the other known weaknesses.
+  +6.2 ps at FF, port register skew 39.4 ps against 47.05 ps.
+
+Not checked by the sign-off command, as its notes say: DRC runs on a sample
+of the top's windows (183 of 912, and 183 more in a second draw, all
+clean), with markers in rules that stock blocks also break left unjudged;
+LVS extracts no devices and traces the tiles only to their pins at the top;
+the kit has no antenna rules; equivalence holds scan_en at 0; and the power
+leaves glitches out. doc/release.rst lists these and the other known
+weaknesses.
 
 ## Building and testing
 
@@ -99,7 +110,8 @@ The test command, which CI runs, is
 
 It runs the model's tests, the documents' syntax, the function checks of the
 sign-off command (lock, design, bench, coverage and mutants) at both levels,
-the tile's gated-clock check and proofs, the tile and top flows to placement
+the tile's gated-clock check, its replay of the surviving control mutants and
+its proofs, the tile and top flows to placement
 with their checks, the equivalence proof of the placed tile, and the early
 sign-off of both placed levels.
 
@@ -108,8 +120,9 @@ sign-off of both placed levels.
 builds both levels from a clean build folder to GDS (the post-route repair is
 each level's scripted ECO stage on its routed database), builds the top's
 hand-off views (`make top-views`), runs the sign-off command on the tile and
-then on the top, then flat timing (`make top-flat`) and the project's own
-checks (`make checks`), and fails unless every verdict is SIGNOFF PASS and
+then on the top, then flat timing (`make top-flat`), the equivalence proof
+of the routed tile (`make tile-equiv-routed`) and the project's own checks
+(`make checks`), and fails unless every verdict is SIGNOFF PASS and
 every check passes. `make tile-views`, `make top-gds` and
 `make pictures` build the single stages; build/ may be a link to a cache
 folder.
@@ -123,19 +136,21 @@ which says which tool runs each step. The ASAP7 platform is read from
 ## Own checks
 
 The sign-off command makes every check of the requirements but these, which
-the project's own scripts make (`make checks`, `make top-flat`); each was seen
-to fail on a bad input:
+the project's own scripts make (`make checks`, `make top-flat`,
+`make tile-equiv-routed`); each was seen to fail on a bad input:
 
 | Check | Script | Result |
 |---|---|---|
-| Four-state simulation: no control output unknown after reset | scripts/check_xprop.py (`make check-xprop`) | pass on the RTL of both levels (r27) |
-| The tile's gated clocks against the plan, and proofs of control variants that no clock shows | scripts/gating_tile_tb.sv, scripts/proof_tile_result.sv (`make check-gating check-proofs`) | pass (r27) |
-| Scan shift through every chain | scripts/check_scan.py (`make check-scan`) | pass on the routed netlists: 24 chains, 30,118 flops (r27) |
-| Standard-cell power at TT, idle and quarter-load ratios | scripts/power_activity.py, scripts/power.tcl, scripts/check_power.py (`make check-power`) | pass: 1.88% and 34.47% on r27's routed, extracted top |
-| Targets the command does not measure: utilization, channels, fill, SLVT share, gated flops, latency | scripts/check_targets.py (`make check-targets`) | pass (r27) |
-| Every row's supply rails reach an M5 strap of their net within 1.5 um of each end, beside the SRAMs excepted | flow/jec_top/rail_check.tcl (floorplan stage) | pass: 1.42 um (VDD) and 1.00 um (VSS) (r27); fails on r19's floor plan at 4.85 um |
-| No cell across a fence's edge, no fenced cell in a foreign fence, no overlapping fences | flow/jec_top/fences.tcl (`make check-fences`, and every stage) | pass (r27); fails on r15's global-route database with the 21 cells that sign-off named |
-| Flat timing across the hierarchy, both modes at SS and FF | scripts/flat_timing.tcl (`make top-flat`) | pass at SS and FF in both modes on r27's routed top: setup +19.6 ps, hold +7.9 ps at FF |
+| Four-state simulation: no control output unknown after reset | scripts/check_xprop.py (`make check-xprop`) | pass on the RTL of both levels (r28) |
+| The tile's gated clocks against the plan, and proofs of control variants that no clock shows | scripts/gating_tile_tb.sv, scripts/proof_tile_result.sv (`make check-gating check-proofs`) | pass (r28) |
+| Each surviving control mutant of the tile's release run fails the gated-clock check | scripts/tile_variant.py, scripts/gating_tile_tb.sv (`make check-survivors`) | pass: all five caught (r28); fails on the equivalent variant, which the bench passes |
+| The routed tile equals the RTL, with scan held off | `make tile-equiv-routed` | proved (r28); fails on the routed netlist with one AND2 swapped for an OR2 |
+| Scan shift through every chain | scripts/check_scan.py (`make check-scan`) | pass on the routed netlists: 24 chains, 30,118 flops (r28) |
+| Standard-cell power at TT, idle and quarter-load ratios | scripts/power_activity.py, scripts/power.tcl, scripts/check_power.py (`make check-power`) | pass: 1.87% and 34.47% on r28's routed, extracted top, clocks propagated |
+| Targets the command does not measure: utilization, channels, fill, SLVT share, gated flops, latency | scripts/check_targets.py (`make check-targets`) | pass (r28) |
+| Every row's supply rails reach an M5 strap of their net within 1.5 um of each end, beside the SRAMs excepted | flow/jec_top/rail_check.tcl (floorplan stage) | pass: 1.42 um (VDD) and 1.00 um (VSS) (r28); fails on r19's floor plan at 4.85 um |
+| No cell across a fence's edge, no fenced cell in a foreign fence, no overlapping fences | flow/jec_top/fences.tcl (`make check-fences`, and every stage) | pass (r28); fails on r15's global-route database with the 21 cells that sign-off named |
+| Flat timing across the hierarchy, both modes at SS and FF | scripts/flat_timing.tcl (`make top-flat`) | pass at SS and FF in both modes on r28's routed top: setup +19.6 ps, hold +7.9 ps at FF |
 
 ## Layout of the repository
 
