@@ -11,9 +11,9 @@ carries its supply mesh on M8 and M9 and is fed from a bump array on M9.
 The function and the registers are given in the Ruapehu-JEC interface note,
 and the floorplan is derived in the Ruapehu-JEC plan, section Floorplan.
 
-Both levels are signed off in release 1.0 (commit dd849f8, run r28, whose
-top layout is the same as runs r26's and r27's). The figures below come from
-run r28, with flat timing and the project's own checks passing on the routed,
+Both levels are signed off in release 1.0 (commit 8336b81, run r29, whose
+top layout is the same as runs r26's to r28's). The figures below come from
+run r29, with flat timing and the project's own checks passing on the routed,
 extracted top, unless they name another run.
 
 Pins
@@ -47,7 +47,7 @@ scan ports of each tile's chain lie together under the middle of that tile's
 column (chains 0 to 3 near x = 78 um, 4 to 7 near 136.5 um, 8 to 11 near
 195 um, 12 and 14 near 253 um, 13 and 15 near 311.5 um). The top's chains
 enter at x = 54.9 to 55.3 um (chains 16 to 20) and 334.2 to 334.7 um (21 to
-23), and all eight leave at x = 120.2 to 123.3 um.
+23), and all eight leave at x = 119.2 to 119.9 um.
 
 The result pins stand 0.096 um back from the notch edge, because the router
 reads everything outside the outline as an obstruction and needs two M4
@@ -99,7 +99,7 @@ the pad. The rest of the mesh is an obstruction, strap by strap.
 
 Of the 2% static drop allowed for the block, 1.5% is the top's share and 0.5%
 the tiles'. The tile reads 0.42%, fed only where the top's M6 straps cross its
-M5 pins (run r28). The top reads 1.35% on VDD and 1.19% on VSS (run r28),
+M5 pins (run r29). The top reads 1.35% on VDD and 1.19% on VSS (run r29),
 worst at clock buffers in the west band. The top's figures count each SRAM
 at 5 mW, which is an estimate. The tile holds no SRAM.
 
@@ -109,7 +109,7 @@ Power
 Standard-cell power at TT (0.70 V, 25 C), computed on the routed, extracted
 top with each tile's own parasitics, from the gate-level activity of the
 bench's workload, quarter-load and idle runs, with every clock propagated
-through the top's tree and the tiles' (make check-power, run r28):
+through the top's tree and the tiles' (make check-power, run r29):
 
 =========== =============== ============ ==================== ==============================
 Load        Standard cells  Ratio        SRAMs (estimate)     Ratio with SRAMs (estimate)
@@ -121,7 +121,7 @@ idle        1.72 mW         1.87%        5.98 mW              7.79%
 
 The targets are at most 45% at quarter load and at most 16% at idle. The
 SRAMs' figures rest on a model with a typical view only, so they and every
-ratio that includes them are estimates. Of the full-load figure, 13.55 mW
+ratio that includes them are estimates. Of the full-load figure, 13.54 mW
 is the clock network's.
 
 Clocks
@@ -141,7 +141,7 @@ between them. Both clocks must run while their resets are low, because the
 resets are synchronous.
 
 The insertion delays below are mean clock arrivals on the routed,
-extracted top of run r28, derates included. The port registers' means come
+extracted top of run r29, derates included. The port registers' means come
 from the sign-off command at each corner. The tiles' internal registers,
 reached through each tile's own tree, come from flat timing at SS and FF
 (make top-flat), which gives one mean for each tile.
@@ -160,7 +160,7 @@ hclk   port registers (so)              174.2    129.9    105.6
 The port budgets count from the mean clock arrival at the port registers
 (the input stage's and the output stage's). Sign-off holds each of them
 within 47 ps of that mean, and the farthest lies 39.4 ps from it at SS
-(run r28).
+(run r29).
 
 Resets
 ------
@@ -238,7 +238,7 @@ and shift mode is given under Scan.
 
 The worst slack of each group of ports at each corner, from the views' port
 reports (ports_slow.rpt, ports_typical.rpt and ports_fast.rpt of make
-top-views, run r28), in functional mode with the port drivers and loads
+top-views, run r29), in functional mode with the port drivers and loads
 above:
 
 ============== ====== ========== ========== ====================================
@@ -410,7 +410,7 @@ The kit's extraction rules hold a single model, so one extraction serves all
 three corners, and each corner's SPEF is a copy of it. The wires are thus at
 nominal resistance and capacitance at every corner, and only the cells
 change. The views' SPEF comes from the layout tool's extractor. The sign-off
-command extracts the same layout with its own. On run r28 a net of the views
+command extracts the same layout with its own. On run r29 a net of the views
 carried 14% more capacitance than in the sign-off command's extraction on
 average (10% at the median, 6% over all nets), so timing from the views is
 somewhat pessimistic for setup. Each timing model is written in a
@@ -437,8 +437,8 @@ What is not checked
 * The views' own checks were seen to fail, on run r18's database, on a
   database without wires, a layout with a short added, a SPEF from placement
   estimates, and abstracts with a layer left open, a shape in the notch, a
-  pin under a blockage or a pad without a port. On run r28 they pass.
-* Flat timing passes on run r28's routed top at SS and FF in both modes, with
+  pin under a blockage or a pad without a port. On run r29 they pass.
+* Flat timing passes on run r29's routed top at SS and FF in both modes, with
   +19.6 ps of setup (inside tile 13) and +7.9 ps of hold at FF. It times
   the netlists with each copy's parasitics, not the timing models.
 * Every SRAM figure rests on a model that has a typical view only. Its
@@ -451,7 +451,8 @@ What is not checked
   build's routed netlists.
 * DRC ran the flow's KLayout deck, since the kit has no sign-off deck, on a
   sample of the top's windows of 10 um: 183 of 912 in the release run and
-  183 more in a second draw on the same layout (seed 1), all clean. Markers
+  a second draw of 183 on the same layout (seed 1), both clean. How many
+  windows the two draws share was not counted. Markers
   in the 15 rules that stock blocks also break are not judged.
 * LVS extracts no devices. It traces the GDS's metal and vias to the cells'
   pins, and at the top it traces each tile only to its pins. The tile's own

@@ -51,11 +51,12 @@ region (r, c).
 
 The regions follow the regional trigger's format, a 10-bit transverse energy
 sum of 4x4 trigger towers with one overflow bit, and a region's tau-veto bit
-is set when more than two of its towers are active in ECAL or HCAL (CMS
-Regional Calorimeter Trigger Jet Logic, section 3). The core is the 3x3 jet window
-around the central region, and a candidate without any veto bit set in that
-window is a tau candidate (Performance of the CMS Global Calorimeter Trigger,
-section 2). The block takes these fields as given and checks none of them.
+is set when more than two of its towers are active in ECAL or HCAL. A
+candidate is tau-like when none of the nine veto bits of its 3x3 window is
+set (CMS Regional Calorimeter Trigger Jet Logic, section 3). The core is that
+3x3 jet window around the central region, as the global trigger's jet finder
+also uses it (Performance of the CMS Global Calorimeter Trigger, section 2).
+The block takes these fields as given and checks none of them.
 
 There is no backpressure. The input register samples cand_* on every clk edge
 (cycle 0 of the candidate) and applies these rules:

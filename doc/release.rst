@@ -1,7 +1,7 @@
 Ruapehu-JEC release 1.0
 =======================
 
-Release 1.0 is commit dd849f8. It holds the whole design at full size: the
+Release 1.0 is commit 8336b81. It holds the whole design at full size: the
 RTL of the tile and the top with their testbenches, reference model and
 vectors, the constraints of both modes, the synthesis, floorplan, scan, power
 grid, placement, clock tree, routing and ECO scripts of both levels, the
@@ -9,13 +9,15 @@ sign-off configurations with the specification's limits, the hand-off view
 scripts (`make top-views`), the plan, interface note, design review and
 integration notes, and the run records. Both levels are signed off.
 
-Two earlier release builds are superseded. The build of commit 57904ae
+Three earlier release builds are superseded. The build of commit 57904ae
 (run r19) signed off the tile but not the top, whose route left 73
 violations. The build of commit 5393c38 (run r27) signed off both levels,
 but its tree is not the one handed over: the extra bench of the top changed
 after it, and its views had one SPEF for all corners and no tile netlist
-with supply pins. Release 1.0's layout is the same as r27's (the same
-repaired DEF of the top).
+with supply pins. The build of commit dd849f8 (run r28) signed off both
+levels with the lock compared, but its tile release run left a mutant
+survivor (17) that no project check replayed yet. Release 1.0's layout is
+the same as r27's and r28's (the same placed, routed and repaired DEFs).
 
 Verdicts
 --------
@@ -24,7 +26,7 @@ One `make signoff` from a clean checkout of the release commit, into an
 empty build folder, built both levels to GDS and the top's views, ran the
 sign-off command on the tile and then on the top, flat timing, the
 equivalence proof of the routed tile and the project's own checks, and
-passed (run r28). The checkout lay beside a copy of the specification's
+passed (run r29). The checkout lay beside a copy of the specification's
 locked limits, so the lock check compared them. The sign-off command was
 then run with ``--release`` on that build for each level:
 
@@ -59,7 +61,7 @@ Power
 
 Standard-cell power at TT from the bench's workload, quarter-load and idle
 runs, with each tile's own extracted wires and the top's routed, extracted
-wires, all clocks propagated (`make check-power`, run r28):
+wires, all clocks propagated (`make check-power`, run r29):
 
 ============ ========= ============ ======== ================================
 Run          Power     Ratio        Target   With the SRAMs (an estimate)
@@ -75,9 +77,10 @@ that includes them is an estimate.
 Surviving mutants
 -----------------
 
-The sign-off command's mutant check passes at both levels, with these
-survivors in the release runs. Each has a test or proof of the project's
-own that catches it or shows it equivalent.
+The sign-off command's mutant check passes at both levels. Its draw of
+mutants and stimuli differs from run to run, so the survivors differ too.
+The table lists every survivor of the sign-off runs of r27 to r29, each with
+the project's own test or proof that catches it or shows it equivalent.
 
 ====== ====== ============================================= ==========================================
 Level  Mutant Change                                        Answered by
@@ -86,11 +89,13 @@ tile   0      accumulate_rst_n inverted in reset_pending    make check-survivors
                                                             pending_accumulate_inverted (fails)
 tile   8      accumulate_rst_n stuck at 1                   make check-survivors,
                                                             accumulate_reset_high (fails)
+tile   17     tile_active stuck at 1                        make check-survivors, tile_active_high
+                                                            (fails)
+tile   31,    decision_valid stuck at 1                     make check-survivors,
+       107                                                  decision_valid_high (fails)
 tile   92     the tree window never closes                  make check-survivors,
                                                             window_never_closes (fails)
 tile   93     reset_pending stuck at 0                      make check-survivors, pending_low (fails)
-tile   107    decision_valid stuck at 1                     make check-survivors,
-                                                            decision_valid_high (fails)
 tile   113    sum_done's reset value 1                      make check-proofs, sum_done_reset_high
                                                             (proved equivalent)
 top    4      the upper stream register's word gate not     extra bench jec_gate_reset_tb, which the
@@ -100,6 +105,9 @@ top    4      the upper stream register's word gate not     extra bench jec_gate
 Each variant of make check-survivors is the mutant written into a copy of
 the tile's control, and the tile's gated-clock bench must fail on it. The
 equivalent variant passes that bench, so the check fails on it, as it must.
+In release 1.0's runs (r29) the tile's survivors were 0, 8, 17, 31, 92, 93,
+107 and 113 in the sign-off run of make signoff and 8, 17, 31, 92, 93, 107
+and 113 in the release run, and the top's was 4 in the release run alone.
 
 What the sign-off did not check
 -------------------------------
@@ -108,7 +116,8 @@ These come from the notes of the release runs:
 
 * DRC: the kit has no sign-off deck, so the flow's KLayout deck ran on 183
   of the top's 912 windows of 10 um, and on the whole tile. A second draw
-  (seed 1) on the same layout checked another 183 windows, also clean. At
+  (seed 1) of 183 windows on the same layout was clean too. How many windows
+  the two draws share was not counted. At
   the top, 175,934 markers in 15 rules that stock blocks also break are not
   judged (11,272 in 11 rules at the tile).
 * LVS: no device is extracted. The GDS's metal and vias are traced to the
@@ -141,7 +150,7 @@ Known weaknesses
   small changes of the design (runs r13, r18, r19, r25), so a fix judged at
   one build can miss at the next.
 * The views' SPEF comes from the layout tool's extractor, whose nets carry
-  more capacitance than the sign-off command's (on r28, 14% a net on
+  more capacitance than the sign-off command's (on r29, 14% a net on
   average and 6% over all nets).
 * The review findings RR-10 and RR-11 have no check of their own: pins that
   jog under a tile strap and the ends of the tile M7 straps are judged only

@@ -3,8 +3,10 @@ Runs
 
 One row for each run that decided something. Slack is at SS (setup) and at
 the corner named (hold), with 5% OCV and 28 ps of setup uncertainty. Area is
-the standard-cell area and the utilization of the core. For the top's rows
-before r28 it is the die's outline, because their cell area was not kept. Figures marked (so)
+the standard-cell area and the utilization of the core. For the top, whose
+core also holds the tiles and SRAMs, the utilization counts them, as the
+sign-off command's does. For the top's rows before r27 the column gives the
+die's outline, because their cell area was not kept. Figures marked (so)
 are from the sign-off command, (pl) from placement where the row's stage gave
 none, and (gr) from the repaired global route where the detailed route could
 not be extracted; the rest are the flow's own reports. DRC counts the
@@ -51,7 +53,9 @@ r24 top   whole sign-off, alternate  +125.9 (so) 0      -35.4 (so)    0        7
 r25 top   route, leaves swapped      +75.5 (gr)  0      -63.7 (gr)    30       169951 373.7 x 239.8 um  afd625e
 r26 top   whole sign-off, ECO split  +62.8 (so)  0      +6.2 (FF, so) 0        0      373.7 x 239.8 um  c50ed52
 r27 tile  release sign-off           +32.3 (so)  0      +7.1 (FF, so) 0        0      1,439 um2, 73.8%  5393c38
-r27 top   release sign-off           +62.8 (so)  0      +6.2 (FF, so) 0        0      373.7 x 239.8 um  5393c38
+r27 top   release sign-off           +62.8 (so)  0      +6.2 (FF, so) 0        0      6,106 um2, 49.9%  5393c38
 r28 tile  release sign-off, lock     +32.3 (so)  0      +7.1 (FF, so) 0        0      1,439 um2, 73.8%  dd849f8
 r28 top   release sign-off, lock     +62.8 (so)  0      +6.2 (FF, so) 0        0      6,106 um2, 49.9%  dd849f8
+r29 tile  release 1.0 sign-off       +32.3 (so)  0      +7.1 (FF, so) 0        0      1,439 um2, 73.8%  8336b81
+r29 top   release 1.0 sign-off       +62.8 (so)  0      +6.2 (FF, so) 0        0      6,106 um2, 49.9%  8336b81
 === ===== ========================== =========== ====== ============= ======== ====== ================= =======

@@ -17,14 +17,16 @@ clocks.
   Worst setup slack 22.5 ps, total negative slack 0.0 ps
   Worst hold slack 10.4 ps
 
-=============== ==================================== ==========================
-Figure          Trial synthesis at depth 5 (r01)      Placed with scan (r02)
-=============== ==================================== ==========================
-Cells           12,525 (11,531 with registers kept)   13,347
-Cell area       1,627.7 um2 with registers kept       1,946.8 um2
-Utilization     58% of the core, by its sizing        69.4% (70.0% with taps)
-Worst setup     -63 ps (synthesis estimate)           +22.5 ps (placement)
-=============== ==================================== ==========================
+=============== ============================ ============================ ==========================
+Figure          Trial synthesis, depth 5     This run's synthesis         Placed with scan
+                (r01)                        (r02)                        (r02)
+=============== ============================ ============================ ==========================
+Cells           12,525                       11,531                       13,347
+Cell area       not kept                     1,627.7 um2                  1,946.8 um2
+Utilization                                  58% of the core, by its      69.4% (70.0% with taps)
+                                             sizing
+Worst setup     -63 ps (synthesis estimate)  not kept                     +22.5 ps (placement)
+=============== ============================ ============================ ==========================
 
 The worst path runs from the candidate register (candidate_energy[88])
 through the largest-neighbour compare tree to the f4 feature register, about
