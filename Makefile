@@ -260,6 +260,7 @@ $(TILE_DIR)/equiv_%/passed: $(TILE_DIR)/equiv_%.inputs
 	$(call EQUIVALENCE,$$(realpath $(@D)),$@) || (tail -5 $(@D)/equiv.log; false)
 	cat $@
 
+include flow/jec_tile/eco.mk
 include flow/jec_top/jec_top.mk
 include flow/jec_top/views.mk
 include scripts/checks.mk
