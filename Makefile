@@ -263,6 +263,7 @@ $(TILE_DIR)/equiv_%/passed: $(TILE_DIR)/equiv_%.inputs
 include flow/jec_tile/eco.mk
 include flow/jec_top/jec_top.mk
 include flow/jec_top/views.mk
+include flow/jec_top/eco.mk
 include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION

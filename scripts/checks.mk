@@ -25,6 +25,10 @@ POWER_TOP_TREE := $(if $(filter place/placed,$(CHECK_TOP_STAGE)),0,1)
 POWER_TOP_WIRES := $(if $(POWER_TOP_SPEF),top extracted in $(POWER_TOP_SPEF),top estimated by $(POWER_TOP_PARASITICS) from $(POWER_TOP_DB))
 POWER_RUNS := workload quarter idle
 
+# The bench and the control's RTL, which a patched copy can replace
+CHECK_BENCH_LIST ?= tb/jec_top_tb.f
+CHECK_CONTROL_RTL ?= rtl/jec_tile_control.sv
+
 # Cell functions are the same at every corner.
 CHECK_LIBS := $(foreach vt,LVT RVT SLVT,\
   $(wildcard $(foreach group,INVBUF SIMPLE AO OA,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib.gz)) \
@@ -42,7 +46,7 @@ $(CHECK_CELLS): scripts/cell_models.py
 check-xprop:
 	mkdir -p $(CHECKS_DIR)/xprop
 	SIMULATOR="$(CHECK_SIM)" python3 scripts/check_xprop.py --out $(CHECKS_DIR)/xprop \
-	  --top-list tb/jec_top_tb.f --tile-files $(TILE_RTL) models/ICGx1_ASAP7_75t_R.sv \
+	  --top-list $(CHECK_BENCH_LIST) --tile-files $(TILE_RTL) models/ICGx1_ASAP7_75t_R.sv \
 	  | tee $(CHECKS_DIR)/xprop/report.txt
 
 # GATED CLOCKS OF THE TILE
@@ -65,9 +69,9 @@ check-survivors: $(foreach variant,$(SURVIVOR_VARIANTS),$(CHECKS_DIR)/survivors/
 
 $(CHECKS_DIR)/survivors/%/caught: scripts/tile_variant.py scripts/gating_tile_tb.sv $(TILE_RTL) tools/checks.mk
 	rm -rf $(@D) && mkdir -p $(@D)
-	python3 scripts/tile_variant.py --variant $* --rtl rtl/jec_tile_control.sv --out $(@D)/jec_tile_control.sv \
+	python3 scripts/tile_variant.py --variant $* --rtl $(CHECK_CONTROL_RTL) --out $(@D)/jec_tile_control.sv \
 	  | tee $(@D)/variant.txt
-	$(CHECK_SIM) $(filter-out rtl/jec_tile_control.sv,$(TILE_RTL)) $(@D)/jec_tile_control.sv \
+	$(CHECK_SIM) $(filter-out $(CHECK_CONTROL_RTL),$(TILE_RTL)) $(@D)/jec_tile_control.sv \
 	  models/ICGx1_ASAP7_75t_R.sv scripts/gating_tile_tb.sv --top gating_tile_tb > $(@D)/tile.log 2>&1 || true
 	grep -E '^GATING (PASS|FAIL [0-9]+ failures)$$' $(@D)/tile.log
 	grep -E '^GATING FAIL [0-9]+ failures$$' $(@D)/tile.log > $@
@@ -126,7 +130,7 @@ else
 	  || (tail -20 $(CHECKS_DIR)/power/top_spef.log; false)
 endif
 	SIMULATOR="$(CHECK_SIM)" python3 scripts/power_activity.py --netlists $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) \
-	  --models $(CHECK_CELLS) models/fakeram7_64x256.sv --bench-list tb/jec_top_tb.f \
+	  --models $(CHECK_CELLS) models/fakeram7_64x256.sv --bench-list $(CHECK_BENCH_LIST) \
 	  --runs $(POWER_RUNS) --out $(CHECKS_DIR)/power/activity | tee $(CHECKS_DIR)/power/activity.txt
 	for run in $(POWER_RUNS); do \
 	  TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_SPEF=$(POWER_TILE_SPEF) TOP_TREE=$(POWER_TOP_TREE) \
@@ -158,7 +162,7 @@ check-targets:
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS_DIR)/targets/tile_floorplan.log 2>&1 || true
 	python3 scripts/check_top_floorplan.py --def $(TOP_DIR)/place/placed.def --lef $(TOP_CELL_LEFS) $(TOP_TILE_LEF) \
 	  > $(CHECKS_DIR)/targets/top_floorplan.rpt || true
-	$(CHECK_SIM) -f tb/jec_top_tb.f --top jec_top_tb +test=workload +period_ns=0.941 \
+	$(CHECK_SIM) -f $(CHECK_BENCH_LIST) --top jec_top_tb +test=workload +period_ns=0.941 \
 	  > $(CHECKS_DIR)/targets/workload.log 2>&1 || true
 	python3 scripts/check_targets.py --tile-floorplan $(CHECKS_DIR)/targets/tile_floorplan.rpt \
 	  --top-floorplan $(CHECKS_DIR)/targets/top_floorplan.rpt --tile-def $(CHECK_TILE_DEF) --top-def $(CHECK_TOP_DEF) \

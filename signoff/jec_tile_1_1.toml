@@ -8,12 +8,46 @@ synth = "build/eco/jec_tile/synth/jec_tile.v"
 def = "build/eco/jec_tile/eco/eco.def"
 gds = "build/eco/jec_tile/gds/jec_tile.gds"
 
+# ECO AGAINST RELEASE 1.0
+# Release 1.0's routed tile is the start. The fill moves where new cells take
+# its sites, so base_layers is not kept, and the touched nets are routed again
+# on M2 to M5.
+[frozen]
+start = "build/jec_tile/repair/repaired.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
+layers = ["M1"]
+except = ["eco_cell_*", "_15214_", "_15215_", "_15216_", "_15217_", "_15218_", "_15219_", "u_accumulate.context_force*", "u_accumulate.context_tau*"]
+reason = "the ECO gives context_force and context_tau new cones of 23 cells (eco_cell_*) and removes the six cells of their old cones, which nothing else used"
+
 # The static drop is fed where the top's M6 straps cross the M5 pins. The
 # feed points come from the floorplan, and the committed copy must equal the
 # built one.
 [[rebuilt]]
 committed = "signoff/jec_tile.sources.toml"
 built = "build/jec_tile/floorplan/power_sources.toml"
+
+# The change's own bounds: the two new cones of 23 cells and some room for
+# repair buffers, the six cells of the old cones, nothing resized or moved,
+# and the touched nets with a few that the router mends beside them
+[[goal]]
+figure = "cells_added"
+max = 30
+
+[[goal]]
+figure = "cells_removed"
+max = 6
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 80
 
 # MODES
 [[mode]]

@@ -1,10 +1,39 @@
 include = ["signoff/jec_top.limits.toml", "signoff/jec_top.sources.toml"]
 design = "designs/jec_top_1_1.json"
 
+# The 1.1 top is release 1.0's database, streamed with the ECO tile's layout.
 [files]
 synth = "build/jec_top/synth/jec_top.v"
-def = "build/jec_top/repair/repaired.def"
+def = "build/eco/jec_top/jec_top.def"
 gds = "build/eco/jec_top/gds/jec_top.gds"
+
+# ECO AGAINST RELEASE 1.0
+# Nothing of the top may change: its cells, places, clock trees, pins and
+# every wire, via and fill shape on all its layers.
+[frozen]
+start = "build/jec_top/repair/repaired.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
 
 # The static drop is fed at the bumps only. Their feed points come from the
 # floorplan, and the committed copy must equal the built one.
