@@ -266,12 +266,17 @@ include flow/jec_top/views.mk
 include flow/jec_top/eco.mk
 include scripts/checks.mk
 
-# CONTINUOUS INTEGRATION
-# Every level from a clean build to GDS, the sign-off command on each, flat
-# timing and the project's own checks
-.PHONY: signoff
-signoff:
+# SIGN-OFF
+# Release 1.0: every level from a clean build to GDS, the sign-off command on
+# each, flat timing and the project's own checks. Release 1.1, the latest:
+# release 1.0's databases, the tile's ECO, and the same on both 1.1
+# configurations.
+.PHONY: signoff signoff-1.0 release-1.1
+signoff: release-1.1
+signoff-1.0:
 	bash scripts/signoff.sh
+release-1.1:
+	bash scripts/release_1_1.sh
 
 .PHONY: ci
 ci:

@@ -93,9 +93,12 @@ res_data    out   25    {mark, tau, position[8:0], energy[13:0]}
 ============ ======== ==========================================================
 Field        Bits     Description
 ============ ======== ==========================================================
-energy       [13:0]   calibrated energy in GeV, 0 to 16383
+energy       [13:0]   calibrated energy in GeV, 0 to 16383, and 16383 when
+                      any of the 25 overflow flags is set (release 1.0: any of
+                      the nine core flags)
 position     [22:14]  cand_position of the candidate
-tau          [23]     high when none of the nine veto bits is set
+tau          [23]     high when none of the nine veto bits is set and no
+                      overflow flag is set (release 1.0: the veto bits alone)
 mark         [24]     high on the result of the first accepted candidate of a
                       crossing
 ============ ======== ==========================================================

@@ -92,9 +92,28 @@ or 4.
   the decision bits.
 * The 24 leaves are summed in quarter GeV. The energy is
   floor((4 x subtracted energy + leaf sum + 2) / 4), clamped to 0 to 16383.
-  Any core region with its overflow flag set forces 16383.
-* Tau is set when none of the nine veto bits is set. Position and the mark pass
-  through unchanged.
+  Any of the 25 regions with its overflow flag set forces 16383.
+* Tau is set when none of the nine veto bits is set and no overflow flag
+  forces the energy. Position and the mark pass through unchanged.
+
+A saturated ring region makes the density meaningless, and the veto bit of a
+saturated region is not reliable. From release 1.1 a result forced by an
+overflow therefore has tau 0, whichever region overflowed. Release 1.0's rule
+was narrower:
+
+============================== ======================= =======================
+Case                           Release 1.0             Release 1.1
+============================== ======================= =======================
+overflow in a core region      energy 16383, tau from  energy 16383, tau 0
+                               the veto bits
+overflow in the ring only      energy computed, tau    energy 16383, tau 0
+                               from the veto bits
+no overflow                    energy computed, tau    energy computed, tau
+                               from the veto bits      from the veto bits
+============================== ======================= =======================
+
+An overflowed region counts as 1023 in the median, the sums and the features
+in both releases.
 
 The model in model/ is the executable form of these rules, and test vectors
 are generated from it.

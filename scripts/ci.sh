@@ -38,6 +38,13 @@ step documents bash -c 'for file in doc/*.rst runs/*.rst; do python3 -m docutils
 step tile-function signoff_step tile-function signoff/jec_tile.toml --only lock,design,bench,coverage,mutants
 step top-function signoff_step top-function signoff/jec_top.toml --only lock,design,bench,coverage,mutants
 
+# RELEASE 1.1
+# The patched copy, its model, and the ECO tile's function from the patched
+# RTL and bench
+step patched-sources make eco-source
+step patched-model python3 -m pytest -q build/eco/source/model
+step tile-function-1.1 signoff_step tile-function-1.1 signoff/jec_tile_1_1.toml --only lock,design,bench
+
 # THE TILE'S GATED CLOCKS AND EQUIVALENT CONTROL VARIANTS
 step tile-gating make check-gating
 step tile-survivors make check-survivors

@@ -9,13 +9,12 @@ def = "build/eco/jec_tile/eco/eco.def"
 gds = "build/eco/jec_tile/gds/jec_tile.gds"
 
 # ECO AGAINST RELEASE 1.0
-# Release 1.0's routed tile is the start. The fill moves where new cells take
-# its sites, so base_layers is not kept, and the touched nets are routed again
-# on M2 to M5.
+# Release 1.0's routed tile is the start. No layer is kept, because the fill
+# moves where new cells take its sites and the touched nets are routed again
+# from their M1 pins up to M5.
 [frozen]
 start = "build/jec_tile/repair/repaired.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-layers = ["M1"]
 except = ["eco_cell_*", "_15214_", "_15215_", "_15216_", "_15217_", "_15218_", "_15219_", "u_accumulate.context_force*", "u_accumulate.context_tau*"]
 reason = "the ECO gives context_force and context_tau new cones of 23 cells (eco_cell_*) and removes the six cells of their old cones, which nothing else used"
 
