@@ -134,10 +134,10 @@ Cycle  Stage                               Place
 3      ring to 1023, compare layer 1 to 3   tile
 4      median network layers 4 to 7, sums   tile
 5      median, core and ring sums           tile
-6      feature register, context            tile
+6      feature register                     tile
 7-30   compare (A), tree t                  tile
 8-31   leaf select (B), tree t              tile
-9-32   accumulate (C), tree t               tile
+9-32   accumulate (C), tree t; context 9    tile
 33     round, saturate, tile result         tile
 34     half hub result register             row channel
 35     output register                      notch edge

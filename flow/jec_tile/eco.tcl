@@ -54,7 +54,7 @@ set dead_nets {}
 foreach root $eco_roots {
   lassign $root name pin words
   set iterm [[$block findInst $name] findITerm $pin]
-  lappend dead_nets [$iterm getNet]
+  lappend dead_nets [[$iterm getNet] getName]
   $iterm disconnect
 }
 
@@ -82,40 +82,62 @@ foreach root $eco_roots {
 }
 
 # DEAD LOGIC
-# Cells whose outputs no longer reach a load are removed, back to the
-# registers. The nets that fed them lose a branch and are routed again.
-set removed {}
-while {[llength $dead_nets]} {
-  set net [lindex $dead_nets 0]
-  set dead_nets [lrange $dead_nets 1 end]
-  if {[llength [$net getBTerms]]} continue
-  set loads 0
-  set drivers {}
+# Cells none of whose outputs reaches a load any more are removed, back to the
+# registers. The nets that fed them lose a branch and are routed again. Nets
+# are queued by name, since one may be destroyed before its turn.
+proc has_load {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      incr loads
-    } elseif {[$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed {}
+while {[llength $dead_nets]} {
+  set net [$block findNet [lindex $dead_nets 0]]
+  set dead_nets [lrange $dead_nets 1 end]
+  if {$net eq "NULL" || [has_load $net]} continue
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
       lappend drivers [$iterm getInst]
     }
   }
-  if {$loads} continue
   foreach inst $drivers {
     set master [$inst getMaster]
     if {[$master isSequential] || [$master getType] ne "CORE"} continue
-    if {[llength [lsearch -all -inline -exact $removed [$inst getName]]]} continue
+    set used 0
     foreach iterm [$inst getITerms] {
-      set input_net [$iterm getNet]
-      if {$input_net ne "NULL" && [$iterm isInputSignal]} {
-        lappend dead_nets $input_net
-        dict set touched [$input_net getName] $input_net
+      set output_net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $output_net ne "NULL" && [has_load $output_net]} {
+        set used 1
+      }
+    }
+    if {$used} continue
+    set output_nets {}
+    foreach iterm [$inst getITerms] {
+      set other_net [$iterm getNet]
+      if {$other_net eq "NULL"} continue
+      if {[$iterm isInputSignal]} {
+        lappend dead_nets [$other_net getName]
+        dict set touched [$other_net getName] $other_net
+      } elseif {[$iterm isOutputSignal]} {
+        lappend output_nets $other_net
       }
     }
     lappend removed [$inst getName]
     odb::dbInst_destroy $inst
-  }
-  if {![llength [$net getITerms]]} {
-    dict unset touched [$net getName]
-    odb::dbNet_destroy $net
+    foreach output_net $output_nets {
+      if {![llength [$output_net getITerms]] && ![llength [$output_net getBTerms]]} {
+        dict unset touched [$output_net getName]
+        odb::dbNet_destroy $output_net
+      }
+    }
   }
 }
 foreach name [dict keys $touched] {
@@ -185,8 +207,9 @@ puts "Eco: [dict size $touched] nets routed again"
 # Hold and setup are repaired on extracted wires with the start cells
 # locked, so only new cells and buffers move.
 extract_parasitics -ext_model_file $rcx_rules
-report_worst_slack -max
-report_worst_slack -min
+write_spef $out_dir/eco_routed.spef
+read_spef $out_dir/eco_routed.spef
+puts "Eco: routed, setup slack [format %.1f [sta::worst_slack -max]] ps, hold slack [format %.1f [sta::worst_slack -min]] ps"
 set cell_count [llength [$block getInsts]]
 foreach inst [$block getInsts] {
   if {[dict exists $start_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

@@ -20,10 +20,12 @@ $(ECO_DIR)/release_1_0/checked: eco/release_1_0.sha256 $(TILE_DIR)/repair/repair
 	mv $@.new $@
 $(ECO_TILE_DIR)/eco.inputs: $(ECO_DIR)/release_1_0/checked
 
-# The 1.1 top is release 1.0's database
+# The 1.1 top is release 1.0's database, which its checksum shows
 $(ECO_TOP_DIR)/jec_top.def: $(TOP_DIR)/repair/repaired.def $(ECO_DIR)/release_1_0/checked
 	mkdir -p $(@D)
-	cp $< $@
+	cp $< $@.new
+	grep ' $<$$' eco/release_1_0.sha256 | sed 's| $<$$| $@.new|' | sha256sum -c
+	mv $@.new $@
 
 # Layout stream with the ECO tile
 $(ECO_TOP_DIR)/gds.inputs: $(ECO_TOP_DIR)/jec_top.def $(ECO_TILE_DIR)/gds/jec_tile.gds $(ECO_TILE_DIR)/abstract/lef_unchanged \
