@@ -53,7 +53,8 @@
       "+test=workload",
       "+test=vectors",
       "+test=spacing",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=overflow"
     ]
   },
   "spec": "doc/plan.rst",

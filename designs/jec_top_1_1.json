@@ -66,7 +66,7 @@
       "+test=idle",
       "+test=vectors",
       "+test=spacing",
-      "+test=single",
+      "+test=single +overflow",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=load_switch",

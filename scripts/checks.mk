@@ -64,7 +64,7 @@ check-gating:
 # variant of the control, must fail the gated-clock check. A crash or a run
 # that prints no verdict is no catch.
 SURVIVOR_VARIANTS := pending_accumulate_inverted accumulate_reset_high pending_low window_never_closes \
-  decision_valid_high tile_active_high
+  decision_valid_high tile_active_high stage3_reset_inverted
 check-survivors: $(foreach variant,$(SURVIVOR_VARIANTS),$(CHECKS_DIR)/survivors/$(variant)/caught)
 
 $(CHECKS_DIR)/survivors/%/caught: scripts/tile_variant.py scripts/gating_tile_tb.sv $(TILE_RTL) tools/checks.mk

@@ -36,6 +36,11 @@ VARIANTS = {
         [("  assign tile_active = cand_valid\n", "  assign tile_active = 1'b1 | cand_valid\n")],
         "caught by the gated clocks: the root gate is open at idle",
     ),
+    "stage3_reset_inverted": (
+        [("    .rst_n       (stage3_rst_n),\n    .enable      (candidate_valid),\n",
+          "    .rst_n       (~stage3_rst_n),\n    .enable      (candidate_valid),\n")],
+        "caught by the gated clocks: the stage 3 gate is open whenever the tile is out of reset",
+    ),
     "decision_valid_high": (
         [("  logic       decision_valid;\n", "  wire        decision_valid = 1'b1;\n"),
          ("      decision_valid <= 1'b0;\n", ""),
