@@ -46,6 +46,7 @@ done
 # OWN CHECKS
 run flat-timing-1.1 make eco-top-flat
 run tile-equivalence-1.1 make eco-tile-equiv
+run bench-on-release-1.0 make eco-bench-on-1-0
 run own-checks-1.1 make eco-checks
 
 echo "failed: ${failures[*]:-none}"

@@ -127,3 +127,17 @@ $(ECO_TILE_DIR)/equiv_release_1_0/differs: $(ECO_TILE_DIR)/equiv_release_1_0.inp
 	$(call EQUIVALENCE_JOB,$(@D)/job.yaml,jec_tile,$(SS_LIBS),scan_en: 0,clk)
 	$(call PROOF_DIFFERS,$$(realpath $(@D)),$@) || (tail -5 $(@D)/equiv.log; false)
 	cat $@
+
+# PATCHED BENCH ON RELEASE 1.0
+# The patched bench with release 1.0's tile in place of the patched one must
+# fail its overflow run.
+.PHONY: eco-bench-on-1-0
+eco-bench-on-1-0: $(ECO_DIR)/bench_on_1_0/failed
+$(ECO_DIR)/bench_on_1_0/failed: $(ECO_SOURCE)/patched rtl/jec_tile.sv tools/checks.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	sed 's|^$(ECO_SOURCE)/rtl/jec_tile.sv$$|rtl/jec_tile.sv|' $(ECO_SOURCE)/tb/jec_top_tb.f > $(@D)/bench.f
+	grep -qx 'rtl/jec_tile.sv' $(@D)/bench.f
+	$(CHECK_SIM) -f $(@D)/bench.f --top jec_top_tb +test=overflow +period_ns=0.941 > $(@D)/overflow.log 2>&1 || true
+	grep -m3 'BENCH FAIL' $(@D)/overflow.log
+	! grep -q '^BENCH PASS' $(@D)/overflow.log
+	grep -c 'BENCH FAIL' $(@D)/overflow.log > $@
