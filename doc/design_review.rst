@@ -175,3 +175,57 @@ RR-11    low      no check holds the strap-end rule, so a    the floorplan stage
                   later grid change could bring back the     strap is ended at a pin edge; a check of     static drop
                   shorts or cut the last M6 strap's via      each strap's end is not written
 ======== ======== ========================================== ============================================ ===================================
+
+Release 1.1 changes the tile's overflow rule by an ECO on release 1.0's
+routed tile. The change (the RTL patch, the cone extraction, the ECO stage,
+its make rules and the 1.1 sign-off configurations) was reviewed against the
+requirements and the plan alone, with one run's ECO log, timing report and
+timing models. The reviewer simulated release 1.0's and 1.1's tiles against
+a reference written from the plan, evaluated the 23 new cells, compared the
+tile's timing models of both releases and modelled the dead-logic sweep. One
+fault and five weaknesses were reported.
+
+======== ======== ========================================== ============================================ ===================================
+Finding  Severity Failing case                               Fix                                          Covered by
+======== ======== ========================================== ============================================ ===================================
+EC-1     high     ring region 0 overflowed with no veto bit  the model, vectors and bench get the 1.1     bench ``overflow`` (tile) and
+                  gives 16383 and tau 0 in the 1.1 RTL, but  rule as patches in eco/, with overflow       ``single,overflow`` (top), which
+                  the change came as an RTL patch alone, so  cases in every slot, 24 cycles apart, and    fail on release 1.0's tile RTL
+                  the 1.0 model and vectors still expected   the last candidate of each crossing forced   (``make eco-bench-on-1-0``), model
+                  a computed energy and tau 1                                                             tests
+EC-2     medium   the sweep could remove a two-output cell   a cell is removed only when none of its      rerun of the ECO (same DEF), proof
+                  (a half adder whose CON is dead and whose  outputs reaches a load                       of the ECO tile against the
+                  SN feeds a register) with one output still                                              patched RTL (``make
+                  in use                                                                                  eco-tile-equiv``)
+EC-3     low      a dead net read by two dead cells was      nets are queued by name and skipped once     rerun of the ECO (same DEF)
+                  queued twice and read after it was         destroyed
+                  destroyed
+EC-4     low      the ECO log gave slack before the          the routed tile's slack is read from its     ECO log (``Eco: routed``)
+                  extracted wires were read, so hold read    written and read SPEF
+                  -2.26 ps where the routed tile had +6.2 ps
+EC-5     low      the top's timing models and port reports   none: the top's setup reads each corner's    fast port report (the log reads
+                  seemed to get the tile's slow model at     tile model in place of the slow one          jec_tile_fast.lib)
+                  every corner
+EC-6     low      the plan's pipeline table loaded the       the table loads the context at cycle 9, as   document only
+                  window context at cycle 6, its prose and   the RTL does
+                  the RTL at cycle 9
+======== ======== ========================================== ============================================ ===================================
+
+The review's other cases held:
+
+* The force is formed from the candidate register, loaded at cycle 2, into
+  the context register at cycle 9 (the first accumulate). The candidate
+  register cannot load again before cycle 26, so the force and tau belong to
+  the candidate in the window.
+* A forced result's round stage (cycle 33) meets the next candidate's first
+  accumulate. The result register takes the old context and sum in that
+  cycle, and sum_done clears the result in the next. The reviewer's 3,006
+  results at the 24-cycle spacing, forced then plain and plain then forced,
+  had no error, and the bench's overflow sequence repeats it in every tile.
+* The ECO adds and removes only inverters and AND, OR and NAND gates. No
+  register, clock gate, scan path or clock net changes, as [frozen] shows at
+  sign-off (clock tree kept, 1,338 scan flops and 12 clock gates).
+* The tile's timing models of both releases have the same arcs. Setup and
+  hold at its inputs moved by up to 2.4 ps at SS and 1.2 ps at FF, and
+  clock-to-output by at most 0.03 ps. The top is timed again with the 1.1
+  models at sign-off, in flat timing and in the views' port reports.

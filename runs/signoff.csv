@@ -17,6 +17,24 @@ jec_tile,setup_slack_ns,0.027777
 jec_tile,synth_cells,8040
 jec_tile,timed_endpoints,6780
 jec_tile,wire_length_um,50347.1
+jec_tile_1_1,bench_crossing_cycles,26.48
+jec_tile_1_1,bench_latency_cycles,35
+jec_tile_1_1,bench_latency_spread_cycles,0
+jec_tile_1_1,bench_power_from_ns,2121.95
+jec_tile_1_1,bench_power_to_ns,2620.68
+jec_tile_1_1,bench_results_per_crossing,16
+jec_tile_1_1,cell_area_um2,1440.08
+jec_tile_1_1,core_area_um2,1965.5
+jec_tile_1_1,die_area_um2,2161.69
+jec_tile_1_1,excepted_endpoints,0
+jec_tile_1_1,exceptions,1
+jec_tile_1_1,hold_slack_ns,0.00705
+jec_tile_1_1,period_ns,0.941
+jec_tile_1_1,power_mw,2.77527
+jec_tile_1_1,setup_slack_ns,0.025689
+jec_tile_1_1,synth_cells,8014
+jec_tile_1_1,timed_endpoints,6780
+jec_tile_1_1,wire_length_um,50672.3
 jec_top,bench_crossing_cycles,26.48
 jec_top,bench_latency_cycles,35
 jec_top,bench_latency_spread_cycles,0
@@ -37,3 +55,23 @@ jec_top,setup_slack_ns,0.062793
 jec_top,synth_cells,18778
 jec_top,timed_endpoints,61490
 jec_top,wire_length_um,1.18926e+06
+jec_top_1_1,bench_crossing_cycles,26.48
+jec_top_1_1,bench_latency_cycles,35
+jec_top_1_1,bench_latency_spread_cycles,0
+jec_top_1_1,bench_power_from_ns,2121.95
+jec_top_1_1,bench_power_to_ns,2620.68
+jec_top_1_1,bench_results_per_crossing,16
+jec_top_1_1,candidates_per_cycle,0.60423
+jec_top_1_1,cell_area_um2,6105.72
+jec_top_1_1,core_area_um2,88273.2
+jec_top_1_1,die_area_um2,89593.5
+jec_top_1_1,excepted_endpoints,2152
+jec_top_1_1,exceptions,10
+jec_top_1_1,hold_slack_ns,0.006209
+jec_top_1_1,max_delays_ns,0.941
+jec_top_1_1,period_ns,0.941
+jec_top_1_1,power_mw,106.79
+jec_top_1_1,setup_slack_ns,0.062793
+jec_top_1_1,synth_cells,18778
+jec_top_1_1,timed_endpoints,61490
+jec_top_1_1,wire_length_um,1.18926e+06
