@@ -12,9 +12,48 @@ The function and the registers are given in the Ruapehu-JEC interface note,
 and the floorplan is derived in the Ruapehu-JEC plan, section Floorplan.
 
 Both levels are signed off in release 1.0 (commit 8336b81, run r29, whose
-top layout is the same as runs r26's to r28's). The figures below come from
-run r29, with flat timing and the project's own checks passing on the routed,
-extracted top, unless they name another run.
+top layout is the same as runs r26's to r28's) and in release 1.1 (commit
+f2056c0, run r31). The figures below come from run r29, with flat
+timing and the project's own checks passing on the routed, extracted top,
+unless they name another run. Release 1.1 keeps the top's layout and pins,
+so they hold for it too. What it changes is given under Release 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the result. An overflow flag in any of the
+25 regions forces the energy to 16383, and a result forced so has tau 0.
+In release 1.0 only the nine core flags forced the energy, and tau followed
+the veto bits alone. The Ruapehu-JEC interface note, section Result output,
+gives the fields.
+
+The change is an ECO inside the tile. The top's layout, its abstract and
+the tile's abstract are release 1.0's, so the block's outline, pins,
+blockages and supply pins are unchanged. ``make eco-top-views`` writes the
+1.1 views into build/eco/jec_top/views:
+
+===================================== ====================================
+Views                                 Release 1.1
+===================================== ====================================
+jec_top.lef, jec_tile.lef             unchanged, equal to release 1.0's
+jec_top_pins.csv, jec_top.v,          unchanged, copies of release 1.0's
+jec_top_pwr.v, jec_top_*.spef,
+jec_top_func.sdc, jec_top_shift.sdc
+jec_top.gds                           new: the top streamed with the ECO
+                                      tile's layout
+jec_top_slow.lib, jec_top_typical.lib new: the top's timing models over
+jec_top_fast.lib                      the ECO tile's models
+jec_tile.v, jec_tile_pwr.v            new: the ECO tile's netlists, with
+                                      23 cells added and 6 removed
+jec_tile_*.spef                       new: the ECO tile's extraction
+jec_tile_*.lib                        new: the ECO tile's timing models
+ports_*.rpt                           new, with the same slacks as
+                                      release 1.0's
+===================================== ====================================
+
+The tile's models moved by at most 2.4 ps of setup or hold at an input and
+0.03 ps of clock-to-output. The port slacks of the views and the top's
+sign-off figures are release 1.0's to 0.1 ps (run r31).
 
 Pins
 ----

@@ -58,4 +58,8 @@ r28 tile  release sign-off, lock     +32.3 (so)  0      +7.1 (FF, so) 0        0
 r28 top   release sign-off, lock     +62.8 (so)  0      +6.2 (FF, so) 0        0      6,106 um2, 49.9%  dd849f8
 r29 tile  release 1.0 sign-off       +32.3 (so)  0      +7.1 (FF, so) 0        0      1,439 um2, 73.8%  8336b81
 r29 top   release 1.0 sign-off       +62.8 (so)  0      +6.2 (FF, so) 0        0      6,106 um2, 49.9%  8336b81
+r30 tile  1.1 ECO, whole sign-off    +25.7 (so)  0      +7.1 (FF, so) 0        0      1,440 um2, 73.9%  62433c2
+r30 top   1.1, whole sign-off        +62.8 (so)  0      +6.2 (FF, so) 0        0      6,106 um2, 49.9%  62433c2
+r31 tile  release 1.1 sign-off       +25.7 (so)  0      +7.1 (FF, so) 0        0      1,440 um2, 73.9%  f2056c0
+r31 top   release 1.1 sign-off       +62.8 (so)  0      +6.2 (FF, so) 0        0      6,106 um2, 49.9%  f2056c0
 === ===== ========================== =========== ====== ============= ======== ====== ================= =======
