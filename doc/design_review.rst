@@ -203,9 +203,9 @@ EC-3     low      a dead net read by two dead cells was      nets are queued by 
 EC-4     low      the ECO log gave slack before the          the routed tile's slack is read from its     ECO log (``Eco: routed``)
                   extracted wires were read, so hold read    written and read SPEF
                   -2.26 ps where the routed tile had +6.2 ps
-EC-5     low      the top's timing models and port reports   none: the top's setup reads each corner's    fast port report (the log reads
-                  seemed to get the tile's slow model at     tile model in place of the slow one          jec_tile_fast.lib)
-                  every corner
+EC-5     low      the top's timing models and port reports   none needed: the top's setup reads each      fast port report (the log reads
+                  seemed to get the tile's slow model at     corner's tile model in place of the slow     jec_tile_fast.lib)
+                  every corner                               one
 EC-6     low      the plan's pipeline table loaded the       the table loads the context at cycle 9, as   document only
                   window context at cycle 6, its prose and   the RTL does
                   the RTL at cycle 9

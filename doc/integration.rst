@@ -16,7 +16,8 @@ top layout is the same as runs r26's to r28's) and in release 1.1 (commit
 f2056c0, run r31). The figures below come from run r29, with flat
 timing and the project's own checks passing on the routed, extracted top,
 unless they name another run. Release 1.1 keeps the top's layout and pins,
-so they hold for it too. What it changes is given under Release 1.1.
+so they hold for it too, but for the figures that its section below gives
+anew (the tile's setup slack, flat timing and power).
 
 Release 1.1
 -----------
@@ -52,8 +53,19 @@ ports_*.rpt                           new, with the same slacks as
 ===================================== ====================================
 
 The tile's models moved by at most 2.4 ps of setup or hold at an input and
-0.03 ps of clock-to-output. The port slacks of the views and the top's
-sign-off figures are release 1.0's to 0.1 ps (run r31).
+0.03 ps of clock-to-output. The port slacks of the views are release 1.0's
+exactly, and so are the top's sign-off slacks, drop, clock slew and skew
+(run r31). What moved:
+
+=================================== ===================== =====================
+Figure                              Release 1.0 (r29)     Release 1.1 (r31)
+=================================== ===================== =====================
+Tile setup at SS (so)               +32.3 ps              +25.7 ps
+Flat setup at SS                    +19.6 ps, tile 13     +13.3 ps, tile 10
+Flat hold at FF                     +7.9 ps               +7.9 ps
+Power at TT, full load              91.87 mW              91.88 mW
+Quarter load, idle                  31.67 mW, 1.72 mW     31.67 mW, 1.72 mW
+=================================== ===================== =====================
 
 Pins
 ----

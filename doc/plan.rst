@@ -115,8 +115,10 @@ no overflow                    energy computed, tau    energy computed, tau
 An overflowed region counts as 1023 in the median, the sums and the features
 in both releases.
 
-The model in model/ is the executable form of these rules, and test vectors
-are generated from it.
+The model in model/ is the executable form of release 1.0's rules, and test
+vectors are generated from it. Release 1.1's model and vectors are those
+with the patches in eco/ applied (make eco-source), which leave release
+1.0's files as they are.
 
 Pipeline
 --------

@@ -2,10 +2,12 @@ Release 1.1: the tile's overflow ECO on release 1.0's routed tile
 =================================================================
 
 From release 1.1 an overflow flag in any of the 25 regions forces the energy
-to 16383 and clears tau. Run r30 made the change as an ECO, in the build
-folder of r23, whose placed, routed and repaired DEFs of both levels have
-release 1.0's checksums (eco/release_1_0.sha256). A clean build of the tree
-at 72b8b87 gave the same DEFs again. The commits are 3ec4933 to f2056c0.
+to 16383 and clears tau. Run r30 made the change as an ECO, in the
+development build folder, which holds release 1.0's layouts rebuilt with
+release 1.0's scripts: its placed, routed and repaired DEFs of both levels
+have the checksums of run r29's build of 8336b81 (eco/release_1_0.sha256). A
+clean build of the tree at 72b8b87 gave the same DEFs again. The commits are
+3ec4933 to f2056c0.
 
 The patched RTL was synthesized with release 1.0's script (8,014 cells).
 Synthesis restructures much of the tile for any change, so a structural

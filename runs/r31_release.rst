@@ -87,7 +87,7 @@ The figures lines of the release runs, tile first, wrapped here:
 
 The tile's release run left survivors 8, 17, 92, 93 and 113, and its run
 within make signoff 8, 17, 30, 92, 93, 107 and 113, all replayed by make
-check-survivors or proved equivalent (doc/release.rst, Release 1.1). The
+check-survivors or proved equivalent (the release notes, section Release 1.1). The
 top's run within make signoff left survivor 30, the stage 3 gate's reset
 inverted in tile 9, which make check-survivors replays. Its release run left survivors 4 and 30. Survivor 4, the upper stream
 register's word gate not opened by reset, is caught by the extra bench
@@ -97,3 +97,37 @@ alone, which does not count at a release, so the design's own bench catches
 The excerpts r31_jec_tile_1_1_release.txt and r31_jec_top_1_1_release.txt
 hold each release run's check lines without the first line, which names
 the log folder, and the figures line, which is quoted above.
+
+Release 1.0's checksums in eco/release_1_0.sha256 were taken from run r29's
+build of 8336b81 before the ECO stage first ran. A clean build of 72b8b87,
+the development build of r30 and this release build gave the same DEFs.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+These ran beside the release build, the first ones before its runs and the
+rest after them, to see each new own check fail on a bad input and to widen
+two samples:
+
+* The patched bench's overflow run with release 1.0's tile and the failure
+  limit lifted (``+failure_limit=100000``) failed 53 of its 64 forced
+  results: all 16 ring-only, the 8 core overflows without a veto bit, all 16
+  bare overflows and 13 of the 16 forced last candidates. The others carry a
+  core overflow with a veto bit set, on which both rules agree.
+* The same run with the patched tile ends ``BENCH PASS``, on which the step
+  ``! grep -q '^BENCH PASS'`` of ``make eco-bench-on-1-0`` exits 1.
+* A copy of the bench that expects one more forced result than it sends
+  fails: ``BENCH FAIL at 2780.613 ns: 64 forced results checked, 64 sent``.
+* The checksum check of the top's DEF, given a copy with one byte changed,
+  prints ``FAILED`` and exits 1. The abstract's comparison, given a copy of
+  release 1.0's LEF with its SIZE changed, exits 1 (``differ: byte 213,
+  line 12``).
+* scripts/eco_cones.py exits 1 on a register that the patched netlist lacks
+  (``FAIL no register u_accumulate.context_missing``) and on two equal
+  netlists (``FAIL the cone of u_accumulate.context_force$_DFF_P_/D is the
+  same in both netlists``).
+* A second DRC draw on the 1.1 top's GDS (``--only drc --seed 1``, 183
+  other windows of the 912) passed: ``PASS  drc  3 of 3 items passed``,
+  with 175,662 markers in the 15 rules that stock blocks also break, not
+  judged. How many windows the two draws share was not counted.
+

@@ -22,9 +22,10 @@ hidden, made by `make pictures` from release 1.0's top (run r29). Release
 `f2056c0`. Release 1.1 changes one rule of the tile's function by an
 ECO on release 1.0's routed tile: an overflow flag in any of the 25 regions
 now forces the energy to 16383 and clears tau, where release 1.0 forced it
-for the nine core regions alone and left tau to the veto bits (doc/plan.rst,
-Function). The ECO added 23 cells to the tile and removed 6, moved and
-resized none, and left the top's layout and both abstracts as they were.
+for the nine core regions alone and left tau to the veto bits (the plan,
+section Function). The ECO added 23 cells to the tile and removed 6, moved
+and resized none, and left the top's layout and both abstracts as they
+were.
 
 One `make signoff` from a clean checkout of release 1.1, into an empty
 build folder, built release 1.0's databases, found their DEFs equal to
@@ -38,9 +39,9 @@ that build (run r31), and printed:
 
 The figures below are those of r31 unless a row names another run. Figures
 name their run (records in runs/); "so" marks a figure of the sign-off
-command. Release 1.0's figures are in doc/release.rst; those that 1.1
+command. Release 1.0's figures are in the release notes; those that 1.1
 changed are the tile's setup slack (+32.3 ps), flat setup (+19.6 ps) and
-the powers (91.87 mW full load).
+the full-load power (91.87 mW).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -76,14 +77,16 @@ top-views), which carries more capacitance than the sign-off command's.
 Closed:
 
 * The specification (doc/), the reference model with its tests, the RTL of
-  both levels, frozen at 9d930bc with the outlines (doc/plan.rst, RTL
-  freeze), and changed since only for the banked trunk enables that run r15's
-  setup miss called for. The self-checking testbench passes with 100% line
-  and branch coverage and the mutant bars at both levels. Every mutant that
-  survives the release runs is caught by a project check or proved
-  equivalent (doc/release.rst, Surviving mutants).
+  both levels, frozen at 9d930bc with the outlines (the plan, section RTL
+  freeze), and changed since only for the banked trunk enables that run
+  r15's setup miss called for and, in release 1.1, for the overflow rule,
+  which is a patch in eco/. The self-checking testbench passes with 100%
+  line and branch coverage and the mutant bars at both levels. Every mutant
+  that survives the release runs is caught by a project check (the top's
+  survivor 4 by the extra bench alone) or proved equivalent (the release
+  notes, Surviving mutants).
 * The review cases of the plan and of the changes made for closure
-  (doc/design_review.rst), each with its covering run.
+  (the design review), each with its covering run.
 * Release 1.1: both 1.1 configurations pass the sign-off command, also
   with `--release` (r31), lock, [frozen] and the ECO's goals included, from
   one `make signoff` of a clean checkout, in which release 1.0's DEFs came
@@ -91,7 +94,7 @@ Closed:
   ECO tile's proof against the patched RTL, the failing proof against
   release 1.0's RTL, the patched bench's failure on release 1.0's tile and
   the own checks all pass on that build. The change was reviewed
-  (doc/design_review.rst, EC-1 to EC-6).
+  (the design review, EC-1 to EC-6).
 * Release 1.0: both levels pass the sign-off command, also with
   `--release`, from one `make signoff` of a clean checkout of 8336b81 (r29),
   lock included, and flat timing, the routed tile's equivalence proof and
@@ -106,9 +109,10 @@ Closed:
   mode, the tile's views beside them and the port slacks), those of release
   1.1 (`make eco-top-views`, with the ECO tile's Liberty, netlists, SPEF and
   GDS and the same abstracts) and the integration notes
-  (doc/integration.rst).
+  (the integration notes).
 * CI (`make ci`, 15 steps) passes in a fresh clone with an empty home
-  folder, on f2056c0 in 14 minutes 33 seconds.
+  folder, on f2056c0 in 14 minutes 33 seconds and on the records commit
+  0ba66f3 in 14 minutes 42 seconds.
 
 Open:
 
@@ -116,7 +120,7 @@ Open:
 * The top's survivor 4, the upper stream register's word gate not opened by
   reset, is still caught only by the extra bench and not by the design's own
   bench: no port shows it, and the sign-off command refuses a bench that
-  binds a probe into the design (doc/release.rst, Release 1.1).
+  binds a probe into the design (the release notes, Release 1.1).
 * The top's [frozen] table of release 1.1 compares netlists only, because
   the sign-off command refuses a start layout equal to the final one; the
   DEF's checksum stands in for the layout.
@@ -126,17 +130,18 @@ Open:
 
 The sign-off command's notes say what it does not check:
 
-* DRC runs on a sample of the top's windows, 183 of 912 in each draw. The
-  release run's draw and a second one (seed 1) are clean, and the overlap
-  of the two was not counted. Markers in rules that stock blocks also break
-  are not judged.
+* DRC runs on a sample of the top's windows, 183 of 912 in each draw. On
+  release 1.1's GDS the release run's draw and a second one (seed 1) are
+  clean (r31), as they were on release 1.0's (r29), and the overlap of the
+  two was not counted. Markers in rules that stock blocks also break are
+  not judged.
 * LVS extracts no devices, and at the top it traces the tiles only to their
   pins.
 * The kit has no antenna rules.
 * Equivalence holds scan_en at 0.
 * The power leaves glitches out.
 
-doc/release.rst lists these and the other known weaknesses.
+The release notes list these and the other known weaknesses.
 
 ## Building and testing
 
