@@ -265,18 +265,25 @@ include flow/jec_top/jec_top.mk
 include flow/jec_top/views.mk
 include flow/jec_top/eco.mk
 include scripts/checks.mk
+include tools/survivor_proof.mk
+include flow/jec_tile/spare.mk
+include flow/jec_top/spare.mk
 
 # SIGN-OFF
 # Release 1.0: every level from a clean build to GDS, the sign-off command on
-# each, flat timing and the project's own checks. Release 1.1, the latest:
-# release 1.0's databases, the tile's ECO, and the same on both 1.1
-# configurations.
-.PHONY: signoff signoff-1.0 release-1.1
-signoff: release-1.1
+# each, flat timing and the project's own checks. Release 1.1: release 1.0's
+# databases, the tile's ECO, and the same on both 1.1 configurations. Release
+# 1.2, the latest: release 1.1's databases, the spare cells at both levels,
+# and the same on both 1.2 configurations.
+.PHONY: signoff signoff-1.0 signoff-1.1 release-1.1 release-1.2
+signoff: release-1.2
 signoff-1.0:
 	bash scripts/signoff.sh
+signoff-1.1: release-1.1
 release-1.1:
 	bash scripts/release_1_1.sh
+release-1.2:
+	bash scripts/release_1_2.sh
 
 .PHONY: ci
 ci:
