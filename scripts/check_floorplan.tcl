@@ -43,6 +43,37 @@ result [expr {abs($ratio - $utilization) <= 0.005}] \
   [format "utilization %.2f%% (synthesized %.1f um2 over core %.1f um2), target %.0f%%" \
     [expr {100 * $ratio}] $synth_area $core_area [expr {100 * $utilization}]]
 
+# Placed cells over the same core, taps, spares and their tie cells
+# included. Fill and decap cells are left out, since a placed layout has none
+# and a routed one is full of them.
+set placed_area 0.0
+set spare_area 0.0
+set spare_cells 0
+set taps 0
+set fillers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  switch [$master getType] {
+    CORE_SPACER {
+      incr fillers
+      continue
+    }
+    CORE_WELLTAP {
+      incr taps
+    }
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set placed_area [expr {$placed_area + $area}]
+  if {[string match spare_* [$inst getName]] || [string match sparetie_* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+  }
+}
+set line [format "note  placed utilization %.2f%% (placed %.1f um2 over core %.1f um2, with %d taps and %d spare and tie cells of %.1f um2, %d fill cells left out)" \
+  [expr {100 * $placed_area / $core_area}] $placed_area $core_area $taps $spare_cells $spare_area $fillers]
+puts $report $line
+puts $line
+
 # CORE
 set aspect [expr {double([$core dx]) / [$core dy]}]
 result [expr {$aspect > 0.95 && $aspect < 1.05}] [format "core %.3f x %.3f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
@@ -152,7 +183,7 @@ proc loads_through_repeaters {net} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match INV* $master]} {
+    if {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[loads_through_repeaters [$output getNet]]
@@ -170,16 +201,41 @@ proc loads_through_repeaters {net} {
   return $found
 }
 
+# Spare flops hold clock, scan enable, scan input and data on tie cells and
+# stay off the chain. One that is not fully tied counts as a scan flop.
+proc on_tie {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH}} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] ne "NULL"} {
-    incr scan_flops
+    set tied [expr {[string match spare_* [$inst getName]]}]
+    foreach pin {CLK SE SI D} {
+      set tied [expr {$tied && [on_tie $inst $pin]}]
+    }
+    if {$tied} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   } elseif {[string match {D[FHL][FL]*} [[$inst getMaster] getName]]} {
     incr plain_flops
   }
 }
-result [expr {$plain_flops == 0}] "$scan_flops scan flops, $plain_flops flops or latches without scan"
+result [expr {$plain_flops == 0}] \
+  "$scan_flops scan flops, $plain_flops flops or latches without scan, $spare_flops tied spare flops left out"
 
 # Follow the chain from scan_in to scan_out.
 set net [[$block findBTerm $scan_input] getNet]
@@ -208,14 +264,14 @@ result [expr {$chain_end eq $scan_output && [dict size $visited] == $scan_flops 
   "one chain $scan_input to $chain_end through [dict size $visited] of $scan_flops scan flops"
 
 # Every SE pin hangs on a tree of buffers from scan_en, whose port drives
-# buffers alone.
+# buffers alone. Hold repair after placement adds HB buffers to the tree.
 set enable_net [[$block findBTerm $scan_enable] getNet]
 set enable_pins [lsearch -all -inline [loads_through_repeaters $enable_net] */SE]
 set clock_gates [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] ICG*]]
 result [expr {[llength $enable_pins] == $scan_flops + $clock_gates}] \
   "$scan_enable reaches [llength $enable_pins] SE pins of $scan_flops flops and $clock_gates clock gates"
 set port_loads [lmap iterm [$enable_net getITerms] {[$iterm getInst] getMaster}]
-set unbuffered [llength [lsearch -all -not [lmap master $port_loads {$master getName}] BUF*]]
+set unbuffered [llength [lsearch -all -not -regexp [lmap master $port_loads {$master getName}] {^(BUF|HB)}]]
 result [expr {$unbuffered == 0}] "$scan_enable port drives [llength $port_loads] buffers and $unbuffered other pins"
 
 close $report

@@ -11,6 +11,9 @@ from runner import run_logged
 
 SCAN_FLOP = "SDFH"
 FLOP_CELLS = ("SDF", "DFF")
+TIE_CELLS = ("TIELO", "TIEHI")
+SPARE_PREFIX = "spare_"
+SPARE_TIED_PINS = ("CLK", "SE", "SI", "D")
 PASS_CELLS = {"BUF": 0, "HB": 0, "INV": 1}       # cells a chain may pass, and whether they invert
 PARTITION = "jec_tile"
 MARGIN_CYCLES = 256
@@ -46,7 +49,7 @@ def chain_targets(module, net, end_net, parity, depth=0):
     return found
 
 
-def trace_chain(module, start, end, tile_chain=None):
+def trace_chain(module, start, end, tile_chain=None, members=None):
     net = module.net(start)
     end_net = module.net(end)
     length = 0
@@ -63,6 +66,8 @@ def trace_chain(module, start, end, tile_chain=None):
         if kind == "flop":
             length += 1
             parity ^= 1
+            if members is not None:
+                members.add(instance)
             if "QN" not in pins:
                 raise ChainError(f"flop {instance} has no QN")
             net = module.net(pins["QN"])
@@ -74,6 +79,27 @@ def trace_chain(module, start, end, tile_chain=None):
             net = module.net(pins["scan_out"])
         if length > 1000000:
             raise ChainError("chain does not end")
+
+
+# SPARE FLOPS
+# A spare flop has its clock, scan enable, scan input and data on tie cells,
+# so it can never shift and is left out of the chain count. A spare-named flop
+# that is not fully tied counts as a design flop, and is a fault.
+def spare_flops(module, on_chains, faults, where):
+    tie_nets = {module.net(net) for cell, pins in module.instances.values() if cell.startswith(TIE_CELLS)
+                for net in pins.values()}
+    tied = set()
+    for name, (cell, pins) in module.instances.items():
+        if not (name.startswith(SPARE_PREFIX) and cell.startswith(FLOP_CELLS)):
+            continue
+        loose = [pin for pin in SPARE_TIED_PINS if module.net(pins.get(pin, "")) not in tie_nets]
+        if loose:
+            faults.append(f"{where}spare flop {name}: {', '.join(loose)} not on a tie cell")
+        else:
+            tied.add(name)
+        if name in on_chains:
+            faults.append(f"{where}spare flop {name} is on a scan chain")
+    return tied
 
 
 # HARNESS
@@ -149,35 +175,48 @@ def main():
     modules = read_netlist(args.netlist)
     tile_chain = None
     tile_flops = 0
+    tile_spares = set()
     if args.tile_netlist:
         modules.update(read_netlist(args.tile_netlist))
         tile = modules[PARTITION]
-        tile_flops = sum(1 for cell, _ in tile.instances.values() if cell.startswith(FLOP_CELLS))
+        tile_members = set()
         try:
-            tile_chain = trace_chain(tile, "scan_in", "scan_out")
+            tile_chain = trace_chain(tile, "scan_in", "scan_out", members=tile_members)
         except ChainError as error:
             faults.append(f"tile chain: {error}")
+        tile_spares = spare_flops(tile, tile_members, faults, "tile ")
+        tile_flops = sum(1 for name, (cell, _) in tile.instances.items()
+                         if cell.startswith(FLOP_CELLS) and name not in tile_spares)
     module = modules[PARTITION if args.level == "tile" else "jec_top"]
     tiles = sum(1 for cell, _ in module.instances.values() if cell == PARTITION)
-    flops = sum(1 for cell, _ in module.instances.values() if cell.startswith(FLOP_CELLS)) + tiles * tile_flops
-    print(f"FIGURE scan_{args.level}_flops {flops}")
 
     input_bits = port_bits(module, "scan_in")
     output_bits = port_bits(module, "scan_out")
     if len(input_bits) != args.chains or len(output_bits) != args.chains:
         faults.append(f"{len(input_bits)} scan inputs and {len(output_bits)} outputs, {args.chains} chains expected")
     expected = {}
+    members = set()
     for chain, (start, end) in enumerate(zip(input_bits, output_bits)):
         try:
-            length, parity = trace_chain(module, start, end, tile_chain)
-            expected[chain] = (length, parity)
-            print(f"FIGURE scan_{args.level}_chain_{chain}_length {length}")
+            expected[chain] = trace_chain(module, start, end, tile_chain, members)
         except ChainError as error:
             faults.append(f"chain {chain}: {error}")
+    spares = spare_flops(module, members, faults, "")
+    flops = sum(1 for name, (cell, _) in module.instances.items()
+                if cell.startswith(FLOP_CELLS) and name not in spares) + tiles * tile_flops
+    print(f"FIGURE scan_{args.level}_flops {flops}")
+    for chain, (length, _) in sorted(expected.items()):
+        print(f"FIGURE scan_{args.level}_chain_{chain}_length {length}")
+
     on_chains = sum(length for length, _ in expected.values())
     print(f"FIGURE scan_{args.level}_flops_on_chains {on_chains}")
     if on_chains != flops:
         faults.append(f"{on_chains} flops on the chains, {flops} flops in the netlist")
+    spare_count = len(spares) + tiles * len(tile_spares)
+    print(f"FIGURE scan_{args.level}_spare_flops {spare_count}")
+    where = f" ({len(spares)} in the top, {tiles} tiles of {len(tile_spares)})" if args.level == "top" else ""
+    print(f"{spare_count} spare flops{where}, with clock, scan enable and scan input tied,"
+          f" are on no chain and are left out of the count")
 
     # SIMULATION
     longest = max([length for length, _ in expected.values()] + [0])

@@ -7,6 +7,7 @@ import sys
 MAX_CHANNEL_UM = 12.0
 MAX_CHANNEL_FILL = 0.58
 TILE_COUNT = 16
+SPARE_PREFIXES = ("spare_", "sparetie_")
 SOUTH_PORTS = ("clk", "hclk", "rst_n", "hresetn", "scan_", "ahb_")
 ORIENTATIONS = {"N": (1, 1), "FS": (1, -1), "FN": (-1, 1), "S": (-1, -1)}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -32,7 +33,7 @@ def read_lef(paths):
                     index += 1
             elif words[index] == "MACRO":
                 name = words[index + 1]
-                macro = {"size": None, "class": None, "pins": {}, "obs_layers": set()}
+                macro = {"size": None, "class": None, "subclass": None, "pins": {}, "obs_layers": set()}
                 index += 2
                 pin = None
                 in_obs = False
@@ -43,6 +44,8 @@ def read_lef(paths):
                         macro["size"] = (float(words[index + 1]), float(words[index + 3]))
                     elif word == "CLASS" and pin is None and not in_obs:
                         macro["class"] = words[index + 1]
+                        if words[index + 2] != ";":
+                            macro["subclass"] = words[index + 2]
                     elif word == "PIN":
                         pin = {"name": words[index + 1], "use": "SIGNAL", "shapes": []}
                         macro["pins"][pin["name"]] = pin
@@ -328,10 +331,16 @@ def check(design, macros, setup_text, report):
         fail(f"the tile abstract uses {sorted(above)}, above M5")
 
     # CHANNEL FILL
+    # Fill and decap cells (class CORE SPACER) are left out, since a placed
+    # layout has none and a routed one is full of them. Tap cells count at
+    # both stages. The limit holds at placement, so a routed layout, with its
+    # clock tree and repair buffers, is measured but not judged.
+    stage = "routed" if design["net_layers"] else "placed"
     channels = {
         "lower": (lefts[0], bottoms[0] + tile_height, lefts[4] + tile_width, bottoms[1]),
         "upper": (lefts[0], bottoms[2] + tile_height, min(lefts[2] + tile_width, notch_x or 0), bottoms[3]),
     }
+    unknown = set()
     for channel, (cx0, cy0, cx1, cy1) in channels.items():
         row_area = 0
         for row_x, row_y, row_width in design["rows"]:
@@ -341,22 +350,39 @@ def check(design, macros, setup_text, report):
             if overlap_x > 0 and overlap_y > 0:
                 row_area += overlap_x * overlap_y
         cell_area = 0
-        for component in design["components"].values():
+        spare_area = 0
+        spares = 0
+        fillers = 0
+        for name, component in design["components"].items():
             macro = macros.get(component["master"])
-            if macro is None or macro["class"] == "BLOCK" or component["location"] is None:
+            if macro is None:
+                unknown.add(component["master"])
+                continue
+            if macro["class"] == "BLOCK" or component["location"] is None:
                 continue
             x0, y0, x1, y1 = placed_box(component, macro, units)
             overlap_x = min(cx1, x1) - max(cx0, x0)
             overlap_y = min(cy1, y1) - max(cy0, y0)
-            if overlap_x > 0 and overlap_y > 0:
-                cell_area += overlap_x * overlap_y
+            if overlap_x <= 0 or overlap_y <= 0:
+                continue
+            if macro["subclass"] == "SPACER":
+                fillers += 1
+                continue
+            if name.startswith(SPARE_PREFIXES):
+                spares += 1
+                spare_area += overlap_x * overlap_y
+            cell_area += overlap_x * overlap_y
         if row_area == 0:
             fail(f"{channel} channel has no rows")
             continue
         fill = cell_area / row_area
-        report.append(f"{channel} channel fill {100 * fill:.1f}% of {row_area / units ** 2:.0f} um2")
-        if fill > MAX_CHANNEL_FILL:
+        report.append(f"{channel} channel fill {100 * fill:.1f}% of {row_area / units ** 2:.0f} um2 {stage},"
+                      f" spare and tie cells {100 * spare_area / row_area:.1f}% ({spares} cells),"
+                      f" {fillers} fill cells left out")
+        if stage == "placed" and fill > MAX_CHANNEL_FILL:
             fail(f"{channel} channel fill {100 * fill:.1f}% is over {100 * MAX_CHANNEL_FILL:.0f}%")
+    if unknown:
+        fail(f"no LEF for {len(unknown)} cells of the layout, such as {sorted(unknown)[0]}")
     return failures
 
 

@@ -156,15 +156,22 @@ check-fences:
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 # The floor plan checks of both levels run again on the current layouts,
 # into this folder, and their reports give utilization and channels.
+CHECK_TILE_FLOORPLAN_DEF ?= $(TILE_DIR)/place/placed.def
+CHECK_TOP_ROUTED_DEF ?=
 check-targets:
 	mkdir -p $(CHECKS_DIR)/targets
-	$(TILE_ENV) DEF=$(TILE_DIR)/place/placed.def NETLIST=$(TILE_NETLIST) REPORT=$(CHECKS_DIR)/targets/tile_floorplan.rpt \
+	$(TILE_ENV) DEF=$(CHECK_TILE_FLOORPLAN_DEF) NETLIST=$(TILE_NETLIST) REPORT=$(CHECKS_DIR)/targets/tile_floorplan.rpt \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS_DIR)/targets/tile_floorplan.log 2>&1 || true
 	python3 scripts/check_top_floorplan.py --def $(TOP_DIR)/place/placed.def --lef $(TOP_CELL_LEFS) $(TOP_TILE_LEF) \
 	  > $(CHECKS_DIR)/targets/top_floorplan.rpt || true
+ifneq ($(CHECK_TOP_ROUTED_DEF),)
+	python3 scripts/check_top_floorplan.py --def $(CHECK_TOP_ROUTED_DEF) --lef $(TOP_CELL_LEFS) $(TOP_TILE_LEF) \
+	  > $(CHECKS_DIR)/targets/top_routed_floorplan.rpt || true
+endif
 	$(CHECK_SIM) -f $(CHECK_BENCH_LIST) --top jec_top_tb +test=workload +period_ns=0.941 \
 	  > $(CHECKS_DIR)/targets/workload.log 2>&1 || true
 	python3 scripts/check_targets.py --tile-floorplan $(CHECKS_DIR)/targets/tile_floorplan.rpt \
 	  --top-floorplan $(CHECKS_DIR)/targets/top_floorplan.rpt --tile-def $(CHECK_TILE_DEF) --top-def $(CHECK_TOP_DEF) \
+	  $(if $(CHECK_TOP_ROUTED_DEF),--top-routed-floorplan $(CHECKS_DIR)/targets/top_routed_floorplan.rpt) \
 	  --tile-netlist $(CHECK_TILE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
 	  --bench-log $(CHECKS_DIR)/targets/workload.log | tee $(CHECKS_DIR)/targets/report.txt

@@ -150,5 +150,5 @@ spare-checks: $(ECO_SOURCE)/patched $(SPARE_TILE_DIR)/spare/spare.odb $(SPARE_TO
 	  CHECK_TILE_NETLIST=$(SPARE_TILE_DIR)/spare/spare.v CHECK_TILE_DEF=$(SPARE_TILE_DIR)/spare/spare.def \
 	  POWER_TILE_SPEF=$(SPARE_TILE_DIR)/spare/spare.spef \
 	  CHECK_TOP_NETLIST=$(SPARE_TOP_DIR)/spare/spare.v CHECK_TOP_DEF=$(SPARE_TOP_DIR)/spare/spare.def \
-	  CHECK_TILE_FLOORPLAN_DEF=$(SPARE_TILE_DIR)/spare/spare.def CHECK_TOP_FLOORPLAN_DEF=$(SPARE_TOP_DIR)/spare/spare.def \
+	  CHECK_TILE_FLOORPLAN_DEF=$(SPARE_TILE_DIR)/spare/spare.def CHECK_TOP_ROUTED_DEF=$(SPARE_TOP_DIR)/spare/spare.def \
 	  POWER_TOP_DB=$(SPARE_TOP_DB) POWER_TOP_SPEF=$(SPARE_TOP_DIR)/spare/spare.spef CHECK_FENCE_DB=$(SPARE_TOP_DB)
