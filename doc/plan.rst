@@ -657,6 +657,96 @@ stay on one edge: moving them to the tile's other edge would need a trunk in
 the middle channel and half hubs at the die's north and south margins,
 whose 10 um leave no room for them.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells, so that a fix found after
+the masks are made can be wired in metal alone. They are added by a stage of
+their own to release 1.1's routed databases (flow/common/spare.tcl), and
+scripts/spare_plan.py places the groups and picks their cells from each
+level's routed DEF, with the settings below from flow/jec_tile/spare.mk and
+flow/jec_top/spare.mk.
+
+Count and mix
+~~~~~~~~~~~~~
+
+A group holds what a small fix needs: inverters and a buffer, a two-input
+NAND and NOR, an AND-OR and an OR-AND inverting gate, an XOR, a 2:1 select
+and two flops. The kit has no multiplexer cell, so the select is an AO22
+with a spare inverter on its select. Each function takes the cell that the
+level's routed netlist uses most for it, drive strength and threshold
+included, so that a spare can replace or join the logic beside it:
+
+========== ================================= =================================
+Function   Tile (uses in the routed netlist) Top (uses in the routed netlist)
+========== ================================= =================================
+Inverter   2 x INVx1_ASAP7_75t_R (775)       1 x INVx2_ASAP7_75t_R (4,935)
+Buffer     1 x BUFx2_ASAP7_75t_L (822)       1 x BUFx2_ASAP7_75t_R (3,923)
+NAND2      1 x NAND2x1_ASAP7_75t_R (97)      1 x NAND2x1_ASAP7_75t_R (17)
+NOR2       1 x NOR2x1_ASAP7_75t_R (64)       1 x NOR2x1_ASAP7_75t_R (719)
+AND-OR     1 x AOI21x1_ASAP7_75t_R (29)      1 x AOI21x1_ASAP7_75t_R (1)
+inverting
+OR-AND     1 x OAI21x1_ASAP7_75t_R (31)      1 x OAI22x1_ASAP7_75t_R (259)
+inverting
+XOR        1 x XOR2x2_ASAP7_75t_R (26)       1 x XOR2x2_ASAP7_75t_R (1)
+Select     1 x AO22x1_ASAP7_75t_L (355)      1 x AO22x2_ASAP7_75t_R (2)
+Flop       2 x SDFHx1_ASAP7_75t_R (1,070)    2 x SDFHx1_ASAP7_75t_R (6,993)
+Tie        2 x TIELOx1_ASAP7_75t_R           2 x TIELOx1_ASAP7_75t_R
+Cells      13                                12
+========== ================================= =================================
+
+The tile's logic is mostly complex gates behind inverters and small
+buffers, and a sixth of its cells are flops, so its group has a second
+inverter. The top is half registers and repeaters, so its group has the
+same two flops among fewer gates. The count is about 2% of each level's
+synthesized cells: 12 tile groups give 156 cells (1.95% of 8,012), and 32
+top groups 384 (2.04% of 18,778).
+
+Spacing
+~~~~~~~
+
+* Tile: a grid of 4 by 3 groups over the 44.388 x 44.280 um core, at 11.10
+  by 14.76 um. Each group needs three times its own row length (6.2 um) free
+  within 3 um of its centre, and a grid point without that room moves to the
+  nearest point that has it, by up to 3.5 um in the dense band of port
+  registers along the north edge. Every point of the core then lies within
+  12.0 um of a group centre. A 3 by 3 grid of 18-cell groups was tried
+  first, and its north row found no room within 4 um of its points.
+* Top: every register must lie within 25 um of a group. The groups are a
+  greedy cover of the 8,710 registers, centred on registers with the same room
+  around them, and a group whose registers all have a nearer group is
+  dropped. This gives 32 groups, every register within 24.98 um: 11 in the
+  west band beside the SRAMs, the stream registers, rotation and AHB-Lite
+  logic, 9 in the lower and upper row channels beside the half hubs, 4 in
+  the middle channel, 6 in the column channels where the hubs' stubs reach,
+  and 2 in the south margin. A group centred in a fence joins it, since the
+  legalizer keeps other cells out of a fence.
+
+Ties and clocks
+~~~~~~~~~~~~~~~
+
+Every spare input is tied low through a TIELOx1 of its own group, and
+outputs are left open. Liberty gives the tie cell no fan-out or load limit,
+only its default transition limit of 4 ns, and its output has no timing
+arc. We hold each tie cell to 20 inputs, and the stage shares a group's 27
+inputs between its two tie cells (14 and 13), so that each tie net stays
+inside its group.
+
+A spare flop's clock, scan enable, scan input and data are all tied low. It
+never sees a clock edge, so neither shift nor capture can change it, and it
+is on no scan chain. On the clock tree it would add sinks to a tree that the
+release keeps, load its leaves, burn clock power at idle and need balancing,
+and a flop that the tree builder may not touch stops it. A metal-only fix
+that uses a spare flop connects its clock to the nearest leaf of the tree
+and its scan pins to a chain or to ground, and accepts the skew that the
+leaf gives.
+
+The spares, the tie cells and the tie nets are marked dont_touch in the
+database, so that no repair uses or removes them. The mark is not in the
+DEF, so the names carry them: spare cells are spare_gNN_FUNCTION_K and tie
+cells sparetie_gNN_K, whose nets end in _low. make writes each level's spare
+table (build/spare/LEVEL/spares.csv) from its 1.2 DEF.
+
 Power
 -----
 
