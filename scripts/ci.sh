@@ -32,6 +32,7 @@ signoff_step() {
 
 # MODEL AND DOCUMENTS
 step model python3 -m pytest -q model
+step spare-scripts python3 -m pytest -q tests/spare
 step documents bash -c 'for file in doc/*.rst runs/*.rst; do python3 -m docutils --halt=warning "$file" /dev/null || exit 1; done'
 
 # FUNCTION

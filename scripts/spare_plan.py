@@ -21,6 +21,9 @@ FUNCTIONS = {
 
 # Used where the level has no cell of a function
 FALLBACK = {
+    "inv": "INVx1_ASAP7_75t_R",
+    "buf": "BUFx2_ASAP7_75t_R",
+    "nor2": "NOR2x1_ASAP7_75t_R",
     "aoi21": "AOI21x1_ASAP7_75t_R",
     "oai21": "OAI21x1_ASAP7_75t_R",
     "aoi22": "AOI22x1_ASAP7_75t_R",
@@ -106,6 +109,8 @@ def choose_cells(components):
         used = {master: count for master, count in counts.items() if re.match(pattern, master)}
         if used:
             choice[function] = sorted(used.items(), key=lambda item: (-item[1], item[0]))[0]
+        elif function not in FALLBACK:
+            sys.exit(f"FAIL spare plan: the level has no {function} cell to copy")
         else:
             choice[function] = (FALLBACK[function], 0)
     return choice
