@@ -152,3 +152,14 @@ spare-checks: $(ECO_SOURCE)/patched $(SPARE_TILE_DIR)/spare/spare.odb $(SPARE_TO
 	  CHECK_TOP_NETLIST=$(SPARE_TOP_DIR)/spare/spare.v CHECK_TOP_DEF=$(SPARE_TOP_DIR)/spare/spare.def \
 	  CHECK_TILE_FLOORPLAN_DEF=$(SPARE_TILE_DIR)/spare/spare.def CHECK_TOP_ROUTED_DEF=$(SPARE_TOP_DIR)/spare/spare.def \
 	  POWER_TOP_DB=$(SPARE_TOP_DB) POWER_TOP_SPEF=$(SPARE_TOP_DIR)/spare/spare.spef CHECK_FENCE_DB=$(SPARE_TOP_DB)
+
+# PICTURE
+# The routed 1.2 top with its spare groups ringed, for the README
+.PHONY: spare-pictures
+spare-pictures: $(SPARE_TOP_DIR)/spare/spare.def $(SPARE_TOP_DIR)/spares.csv $(SPARE_TILE_VIEWS)
+	mkdir -p $(SPARE_TOP_DIR)/image
+	$(SPARE_TOP_VIEWS) DEF=$(SPARE_TOP_DIR)/spare/spare.def IMAGE=$(SPARE_TOP_DIR)/image/routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(TOP_FLOW)/spare_picture.tcl > $(SPARE_TOP_DIR)/image/routed.log 2>&1 \
+	  || (tail -5 $(SPARE_TOP_DIR)/image/routed.log; false)
+	python3 scripts/spare_picture.py $(SPARE_TOP_DIR)/image/routed.png runs/jec_top_1_2_routed.png \
+	  --spares $(SPARE_TOP_DIR)/spares.csv --die-height $$(grep -o 'Picture: die .*' $(SPARE_TOP_DIR)/image/routed.log | cut -d' ' -f6)
