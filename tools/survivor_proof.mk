@@ -1,14 +1,15 @@
 # SURVIVOR 4
 # The upper stream register's word gate without its reset term, proved
 # against the committed RTL from reset at the output ports of the top. The
-# tiles are built from their RTL, so that their own control decides when
+# tiles are built from release 1.1's patched RTL, so that their own control decides when
 # tree_stream is read. The SRAMs are black boxes compared at their pins. A
 # mutant whose word gate never opens outside reset must be found different.
 SURVIVOR_DIR := $(BUILD)/proofs
 SURVIVOR_BOX_SOURCES := models/fakeram7_64x256.sv
-SURVIVOR_TILE_RTL := $(filter-out $(TOP_RTL),$(TILE_RTL))
+SURVIVOR_TILE_RTL := $(filter-out $(addprefix $(ECO_SOURCE)/,$(TOP_RTL)),$(ECO_TILE_RTL))
 SURVIVOR_BOX_FLAGS := --blackbox fakeram7_64x256 --threads $(TOOL_THREADS)
 SURVIVOR_BUDGET_S ?= 2400
+SURVIVOR_BUDGET_GB ?= 10
 
 # The mutant's copies take the place of the top and join the committed RTL
 SURVIVOR_RTL = $(filter-out rtl/jec_top.sv,$(TOP_RTL)) $(SURVIVOR_TILE_RTL) $(1)/jec_clock_gate_$(2).sv \
@@ -46,6 +47,7 @@ printf '%s\n' \
   "report_json: report.json" \
   "trace_vcd: trace.vcd" \
   "budget_wall_s: $(SURVIVOR_BUDGET_S)" \
+  "budget_rss_gb: $(SURVIVOR_BUDGET_GB)" \
   "threads: $(TOOL_THREADS)" > $(1)
 endef
 
@@ -53,7 +55,7 @@ endef
 proof-survivor-4: $(SURVIVOR_DIR)/survivor_4/passed
 proof-survivor-4-bad: $(SURVIVOR_DIR)/survivor_4_bad/differs
 
-SURVIVOR_INPUTS := $(TOP_RTL) $(SURVIVOR_TILE_RTL) $(SURVIVOR_BOX_SOURCES) tools/survivor_mutant.py tools/survivor_proof.mk \
+SURVIVOR_INPUTS := $(TOP_RTL) $(SURVIVOR_TILE_RTL) $(SURVIVOR_BOX_SOURCES) scripts/survivor_mutant.py tools/survivor_proof.mk \
   tools/tools.mk tools/checks.mk
 $(SURVIVOR_DIR)/survivor_4.inputs: $(SURVIVOR_INPUTS)
 $(SURVIVOR_DIR)/survivor_4_bad.inputs: $(SURVIVOR_INPUTS)
@@ -62,7 +64,7 @@ $(SURVIVOR_DIR)/survivor_4_bad.inputs: $(SURVIVOR_INPUTS)
 .PRECIOUS: $(SURVIVOR_DIR)/%/in/net.v
 $(SURVIVOR_DIR)/%/in/net.v: $(SURVIVOR_DIR)/%.inputs
 	rm -rf $(SURVIVOR_DIR)/$* && mkdir -p $(@D)
-	python3 tools/survivor_mutant.py --mutant $* --rtl rtl --out $(SURVIVOR_DIR)/$*/rtl | tee $(SURVIVOR_DIR)/$*/mutant.txt
+	python3 scripts/survivor_mutant.py --mutant $* --rtl rtl --out $(SURVIVOR_DIR)/$*/rtl | tee $(SURVIVOR_DIR)/$*/mutant.txt
 	$(call REFERENCE,jec_top,$(@D)/ref.v,$(SURVIVOR_BOX_FLAGS) $(TOP_RTL) $(SURVIVOR_TILE_RTL) $(SURVIVOR_BOX_SOURCES),$(CLOCK_GATE_LIB),) \
 	  > $(SURVIVOR_DIR)/$*/reference.log 2>&1 || (tail -5 $(SURVIVOR_DIR)/$*/reference.log; false)
 	$(call SURVIVOR_SYNTHESIZE,jec_top,$@,$(call SURVIVOR_RTL,$(SURVIVOR_DIR)/$*/rtl,$*) $(SURVIVOR_BOX_SOURCES),$(@D)/stages,$(SURVIVOR_DIR)/$*/synth.log) \
