@@ -25,7 +25,12 @@ def write_lef(path):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_def(path, components, rows=148, sites=740):
+PINS = {"inv": ["A"], "buf": ["A"], "nand2": ["A", "B"], "nor2": ["A", "B"], "aoi21": ["A1", "A2", "B"],
+        "oai21": ["A1", "A2", "B"], "xor2": ["A", "B"], "select": ["A1", "A2", "B1", "B2"],
+        "flop": ["CLK", "SE", "SI", "D"]}
+
+
+def write_def(path, components, rows=148, sites=740, nets=()):
     # 40 x 39.96 um of rows, 0.054 um sites
     text = ["VERSION 5.8 ;", "DESIGN block ;", "UNITS DISTANCE MICRONS 1000 ;",
             "DIEAREA ( 0 0 ) ( 42000 42000 ) ;"]
@@ -34,7 +39,11 @@ def write_def(path, components, rows=148, sites=740):
     text.append(f"COMPONENTS {len(components)} ;")
     for name, master, x, y in components:
         text.append(f"    - {name} {master} + PLACED ( {int(x * 1000)} {int(y * 1000)} ) N ;")
-    text += ["END COMPONENTS", "END DESIGN"]
+    text.append("END COMPONENTS")
+    text.append(f"NETS {len(nets)} ;")
+    for name, connections in nets:
+        text.append(f"    - {name} " + " ".join(f"( {inst} {pin} )" for inst, pin in connections) + " + USE SIGNAL ;")
+    text += ["END NETS", "END DESIGN"]
     path.write_text("\n".join(text) + "\n")
 
 
@@ -122,13 +131,33 @@ def test_plan_fails_without_room(tmp_path):
 
 
 # SPARE TABLE
-def placed_def(tmp_path, drop=0):
+def tie_nets(spares):
+    # A group's inputs are shared between its two tie cells, 14 and 13
+    nets = []
+    for group in sorted({group for _, _, group in spares}):
+        inputs = [(name, pin) for name, _, owner in spares if owner == group and name.startswith("spare_")
+                  for pin in PINS[name.split("_")[2]]]
+        for number in range(2):
+            tie = f"sparetie_{group}_{number}"
+            nets.append((f"{tie}_low", [(tie, "L")] + inputs[number * 14:(number + 1) * 14]))
+    return nets
+
+
+def placed_def(tmp_path, drop=0, change=None):
     text = (tmp_path / "plan.tcl").read_text()
     centres = {name: (float(x), float(y)) for name, x, y in re.findall(r"^  \{(g\d\d) ([\d.]+) ([\d.]+)\}", text, re.M)}
     spares = re.findall(r"^  \{(spare(?:tie)?_g\d\d_\S+) (\S+) (g\d\d)\}", text, re.M)
     components = logic_cells() + [(name, master, *centres[group]) for name, master, group in spares[drop:]]
-    write_def(tmp_path / "spare.def", components)
+    nets = tie_nets(spares[drop:] if drop else spares)
+    if change:
+        nets = change(nets)
+    write_def(tmp_path / "spare.def", components, nets=nets)
     return len(spares)
+
+
+def table(tmp_path):
+    return run("spare_table.py", "--def", tmp_path / "spare.def", "--plan", tmp_path / "plan.tcl",
+               "--csv", tmp_path / "spares.csv")
 
 
 def test_table_lists_every_spare(tmp_path):
@@ -162,3 +191,32 @@ def test_table_fails_on_an_unplaced_spare(tmp_path):
                  "--csv", tmp_path / "spares.csv")
     assert result.returncode != 0
     assert "not placed" in result.stderr
+
+
+def test_table_fails_on_a_spare_output_in_use(tmp_path):
+    assert plan(tmp_path, logic_cells(), "--grid", "2x2").returncode == 0
+    placed_def(tmp_path, change=lambda nets: nets + [("n1", [("inv_0", "Y"), ("spare_g02_nor2_0", "Y")])])
+    result = table(tmp_path)
+    assert result.returncode != 0
+    assert "spare_g02_nor2_0 has Y on n1" in result.stderr
+
+
+def test_table_fails_on_an_untied_input(tmp_path):
+    assert plan(tmp_path, logic_cells(), "--grid", "2x2").returncode == 0
+    placed_def(tmp_path, change=lambda nets: [(name, [c for c in pins if c != ("spare_g01_flop_1", "CLK")])
+                                              for name, pins in nets])
+    result = table(tmp_path)
+    assert result.returncode != 0
+    assert "spare_g01_flop_1 has 3 tied pins, its function has 4 inputs" in result.stderr
+
+
+def test_table_fails_on_a_tie_over_its_loads(tmp_path):
+    assert plan(tmp_path, logic_cells(), "--grid", "2x2").returncode == 0
+
+    def one_tie(nets):
+        first, second = nets[0], nets[1]
+        return [(first[0], first[1] + second[1][1:])] + nets[2:]
+    placed_def(tmp_path, change=one_tie)
+    result = table(tmp_path)
+    assert result.returncode != 0
+    assert "sparetie_g00_0_low has 27 loads, more than 20" in result.stderr
