@@ -72,6 +72,10 @@ def floorplan_targets(tile_report, top_report, top_routed_report, targets):
     utilization = None
     placed = None
     for line in read_lines(tile_report, targets):
+        # The other lines of the floor plan check are judged here too, since
+        # the check's exit status is not
+        if line.startswith("fail"):
+            targets.faults.append(f"tile floor plan: {line[4:].strip()}")
         match = re.match(r"(pass|fail)\s+utilization ([\d.]+)% \(synthesized ([\d.]+) um2 over core ([\d.]+) um2\)",
                          line)
         if match:
@@ -95,6 +99,13 @@ def floorplan_targets(tile_report, top_report, top_routed_report, targets):
         targets.figure("tile_placed_spare_cells", spares)
         print(f"tile placed utilization {percent}% of the core counts {area} um2 of cells, {taps} taps and"
               f" {spares} spare and tie cells of {spare_area} um2 among them, and leaves out {fillers} fill cells")
+
+    for report in filter(None, (top_report, top_routed_report)):
+        verdicts = [line for line in read_lines(report, targets) if line.startswith("Floorplan:")]
+        if not verdicts:
+            targets.missing(f"verdict line in {report}")
+        elif not verdicts[-1].startswith("Floorplan: PASS"):
+            targets.faults.append(f"top floor plan: {verdicts[-1]} in {report}")
 
     channels = {}
     for line in read_lines(top_report, targets):
