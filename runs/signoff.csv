@@ -35,6 +35,24 @@ jec_tile_1_1,setup_slack_ns,0.025689
 jec_tile_1_1,synth_cells,8014
 jec_tile_1_1,timed_endpoints,6780
 jec_tile_1_1,wire_length_um,50672.3
+jec_tile_1_2,bench_crossing_cycles,26.48
+jec_tile_1_2,bench_latency_cycles,35
+jec_tile_1_2,bench_latency_spread_cycles,0
+jec_tile_1_2,bench_power_from_ns,2121.95
+jec_tile_1_2,bench_power_to_ns,2620.68
+jec_tile_1_2,bench_results_per_crossing,16
+jec_tile_1_2,cell_area_um2,1460.2
+jec_tile_1_2,core_area_um2,1965.5
+jec_tile_1_2,die_area_um2,2161.69
+jec_tile_1_2,excepted_endpoints,0
+jec_tile_1_2,exceptions,1
+jec_tile_1_2,hold_slack_ns,0.007026
+jec_tile_1_2,period_ns,0.941
+jec_tile_1_2,power_mw,2.77565
+jec_tile_1_2,setup_slack_ns,0.025683
+jec_tile_1_2,synth_cells,8014
+jec_tile_1_2,timed_endpoints,6780
+jec_tile_1_2,wire_length_um,50847.7
 jec_top,bench_crossing_cycles,26.48
 jec_top,bench_latency_cycles,35
 jec_top,bench_latency_spread_cycles,0
@@ -75,3 +93,23 @@ jec_top_1_1,setup_slack_ns,0.062793
 jec_top_1_1,synth_cells,18778
 jec_top_1_1,timed_endpoints,61490
 jec_top_1_1,wire_length_um,1.18926e+06
+jec_top_1_2,bench_crossing_cycles,26.48
+jec_top_1_2,bench_latency_cycles,35
+jec_top_1_2,bench_latency_spread_cycles,0
+jec_top_1_2,bench_power_from_ns,2121.95
+jec_top_1_2,bench_power_to_ns,2620.68
+jec_top_1_2,bench_results_per_crossing,16
+jec_top_1_2,candidates_per_cycle,0.60423
+jec_top_1_2,cell_area_um2,6159.85
+jec_top_1_2,core_area_um2,88273.2
+jec_top_1_2,die_area_um2,89593.5
+jec_top_1_2,excepted_endpoints,2152
+jec_top_1_2,exceptions,10
+jec_top_1_2,hold_slack_ns,0.006209
+jec_top_1_2,max_delays_ns,0.941
+jec_top_1_2,period_ns,0.941
+jec_top_1_2,power_mw,106.801
+jec_top_1_2,setup_slack_ns,0.062491
+jec_top_1_2,synth_cells,18778
+jec_top_1_2,timed_endpoints,61490
+jec_top_1_2,wire_length_um,1.18958e+06

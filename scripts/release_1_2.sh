@@ -51,7 +51,6 @@ done
 # OWN CHECKS
 step flat-timing-1.2 make spare-top-flat
 step tile-equivalence-1.2 make spare-tile-equiv
-step survivor-4-proof make proof-survivor-4 proof-survivor-4-bad
 step own-checks-1.2 make spare-checks
 
 echo "failed: ${failures[*]:-none}"

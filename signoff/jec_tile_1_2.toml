@@ -26,7 +26,9 @@ committed = "signoff/jec_tile.sources.toml"
 built = "build/jec_tile/floorplan/power_sources.toml"
 
 # The stage's own bounds: the 156 cells of the plan, nothing removed, resized
-# or moved, and the 24 tie nets with the neighbours that the router mends
+# or moved, and the 24 tie nets with the neighbours that the router mends.
+# The first 1.2 run mended 24 signal nets and no clock net, and the bound
+# allows 36.
 [[goal]]
 figure = "cells_added"
 max = 156
