@@ -10,6 +10,13 @@ import sys
 MUTANTS = {
     "survivor_4": "enable | 1'b0",
     "survivor_4_bad": "1'b0 | ~rst_n",
+    "survivor_4_unselected": "enable | ~rst_n",
+}
+
+# Other changes of the top, for a mutant that an output shows within a few
+# fabric cycles of reset
+TOP_CHANGES = {
+    "survivor_4_unselected": [(".ahb_hsel(ahb_hsel),", ".ahb_hsel(1'b0),")],
 }
 
 
@@ -57,9 +64,13 @@ def main():
     path = rtl / "jec_top.sv"
     text = replace_once(path.read_text(), "jec_stream_reg u_stream_reg_upper (",
                         f"{stream_module} u_stream_reg_upper (", path)
+    for old, new in TOP_CHANGES.get(args.mutant, []):
+        text = replace_once(text, old, new, path)
     (out / "jec_top.sv").write_text(text)
 
     print(f"{args.mutant}: jec_top.u_stream_reg_upper.u_word_gate opens on {MUTANTS[args.mutant]}")
+    for old, new in TOP_CHANGES.get(args.mutant, []):
+        print(f"{args.mutant}: jec_top has {new} for {old}")
 
 
 if __name__ == "__main__":
