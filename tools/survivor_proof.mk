@@ -3,7 +3,9 @@
 # against the committed RTL from reset at the output ports of the top. The
 # tiles are built from release 1.1's patched RTL, so that their own control decides when
 # tree_stream is read. The SRAMs are black boxes compared at their pins. A
-# mutant whose word gate never opens outside reset must be found different.
+# mutant whose word gate never opens outside reset must be found different,
+# and so must one whose fabric slave is never selected, which a read of the
+# ID register shows within a few cycles.
 SURVIVOR_DIR := $(BUILD)/proofs
 SURVIVOR_BOX_SOURCES := models/fakeram7_64x256.sv
 SURVIVOR_TILE_RTL := $(filter-out $(addprefix $(ECO_SOURCE)/,$(TOP_RTL)),$(ECO_TILE_RTL))
@@ -51,14 +53,16 @@ printf '%s\n' \
   "threads: $(TOOL_THREADS)" > $(1)
 endef
 
-.PHONY: proof-survivor-4 proof-survivor-4-bad
+.PHONY: proof-survivor-4 proof-survivor-4-bad proof-survivor-4-unselected
 proof-survivor-4: $(SURVIVOR_DIR)/survivor_4/passed
 proof-survivor-4-bad: $(SURVIVOR_DIR)/survivor_4_bad/differs
+proof-survivor-4-unselected: $(SURVIVOR_DIR)/survivor_4_unselected/differs
 
 SURVIVOR_INPUTS := $(TOP_RTL) $(SURVIVOR_TILE_RTL) $(SURVIVOR_BOX_SOURCES) scripts/survivor_mutant.py tools/survivor_proof.mk \
   tools/tools.mk tools/checks.mk
 $(SURVIVOR_DIR)/survivor_4.inputs: $(SURVIVOR_INPUTS)
 $(SURVIVOR_DIR)/survivor_4_bad.inputs: $(SURVIVOR_INPUTS)
+$(SURVIVOR_DIR)/survivor_4_unselected.inputs: $(SURVIVOR_INPUTS)
 
 # Reference of the committed RTL and the mutant's netlist
 .PRECIOUS: $(SURVIVOR_DIR)/%/in/net.v
@@ -77,7 +81,7 @@ $(SURVIVOR_DIR)/survivor_4/passed: $(SURVIVOR_DIR)/survivor_4/in/net.v
 	$(call EQUIVALENCE,$$(realpath $(@D)),$@) || (tail -5 $(@D)/equiv.log; false)
 	cat $@
 
-$(SURVIVOR_DIR)/survivor_4_bad/differs: $(SURVIVOR_DIR)/survivor_4_bad/in/net.v
+$(SURVIVOR_DIR)/%/differs: $(SURVIVOR_DIR)/%/in/net.v
 	rm -f $@
 	$(call SURVIVOR_JOB,$(@D)/job.yaml)
 	$(call PROOF_DIFFERS,$$(realpath $(@D)),$@) || (tail -5 $(@D)/equiv.log; false)
