@@ -163,8 +163,7 @@ def table(tmp_path):
 def test_table_lists_every_spare(tmp_path):
     assert plan(tmp_path, logic_cells(), "--grid", "2x2").returncode == 0
     count = placed_def(tmp_path)
-    result = run("spare_table.py", "--def", tmp_path / "spare.def", "--plan", tmp_path / "plan.tcl",
-                 "--csv", tmp_path / "spares.csv")
+    result = table(tmp_path)
     assert result.returncode == 0, result.stderr
     lines = (tmp_path / "spares.csv").read_text().splitlines()
     assert lines[0] == "group,instance,cell,kind,x_um,y_um,orientation"
@@ -175,8 +174,7 @@ def test_table_lists_every_spare(tmp_path):
 def test_table_fails_on_a_missing_spare(tmp_path):
     assert plan(tmp_path, logic_cells(), "--grid", "2x2").returncode == 0
     placed_def(tmp_path, drop=1)
-    result = run("spare_table.py", "--def", tmp_path / "spare.def", "--plan", tmp_path / "plan.tcl",
-                 "--csv", tmp_path / "spares.csv")
+    result = table(tmp_path)
     assert result.returncode != 0
     assert "51 cells in 4 groups, the plan gives 52 in 4" in result.stderr
 
@@ -187,8 +185,7 @@ def test_table_fails_on_an_unplaced_spare(tmp_path):
     text = (tmp_path / "spare.def").read_text()
     text = re.sub(r"(- spare_g01_inv_0 \S+) \+ PLACED \( \d+ \d+ \) N", r"\1", text)
     (tmp_path / "spare.def").write_text(text)
-    result = run("spare_table.py", "--def", tmp_path / "spare.def", "--plan", tmp_path / "plan.tcl",
-                 "--csv", tmp_path / "spares.csv")
+    result = table(tmp_path)
     assert result.returncode != 0
     assert "not placed" in result.stderr
 
