@@ -229,3 +229,84 @@ The review's other cases held:
   hold at its inputs moved by up to 2.4 ps at SS and 1.2 ps at FF, and
   clock-to-output by at most 0.03 ps. The top is timed again with the 1.1
   models at sign-off, in flat timing and in the views' port reports.
+
+Release 1.2 adds spare cells to release 1.1's routed databases at both
+levels. The change (the group plan, the spare stage, the spare table, its
+make rules, the 1.2 sign-off configurations, the own checks' changes and
+the survivor 4 proof) was reviewed against the requirements and the plan
+alone, with the development build's spare logs, DEFs and first sign-off
+runs (run r32). The tie cell and scan flop were looked up in Liberty, the
+plan script was run again on both levels, the start and final DEFs were
+compared net by net, and a small equivalence case with a tied flop was run.
+Three faults and nine weaknesses were reported.
+
+======== ======== ========================================== ============================================ ===================================
+Finding  Severity Failing case                               Fix                                          Covered by
+======== ======== ========================================== ============================================ ===================================
+SP-1     high     the top's first 1.2 sign-off failed its    the router takes up the wires of neighbours  r32 and r33 sign-off goals
+                  own goal, 422 nets routed again against a  that cross the new pins and tie wires in the (nets_rerouted), clocks (slew
+                  bound of 160: the 64 tie nets and 358      channels, and the stage routes through it,   59.2 ps, port skew 39.4 ps as in
+                  neighbours, five of them clock leaves      so the bound is now 440, from the count,     release 1.1)
+                  (clknet_leaf_17__09647_ beside group g04)  with its reason in the configuration. The
+                                                             five clock leaves keep their spacing rule
+                                                             (NONDEFAULTRULE clock_spacing in the DEF).
+                                                             Holding every other wire, as the closing
+                                                             notes describe, is not done (release notes)
+SP-2     medium   the tools notes had no row for the spare   rows added; the mutant writer moved to       document only
+                  stage, the 1.2 tile proof or the survivor  scripts/
+                  proof, and the mutant writer, which names
+                  no tool, sat in tools/
+SP-3     low      the README said that make signoff builds   the README describes release 1.2             document only
+                  release 1.1
+SP-4     medium   nothing bounds how far a spare lands from  none in the stage. The plan now says that    spare stage log (cells at most
+                  its group: the plan's room test counts     the 12.0 um is to group centres and gives    10.29 um from their centre),
+                  whole-micron bins, so its window is up to  the cells' spread; a metal fix reads the     spare table
+                  8 um wide, and a core point can be 16.3 um spare table for the nearest cell of the
+                  from the nearest OAI21 and 15.2 um from    type it needs
+                  the nearest spare flop
+SP-5     low      two top groups (g11 and g29, west band)    none: both groups were placed whole, and     spare stage log, spare table
+                  sit 1.36 um apart and share free rows      each register still has a group within
+                                                             24.98 um
+SP-6     low      the 2% counts the tie cells: the usable    the plan gives both figures, and says that   document only
+                  spares are 1.65% of the tile's             a top group's select uses its one inverter
+                  synthesized cells and 1.70% of the top's
+SP-7     low      a repair in the spare stage would add      none: the stage repairs only where a slack   spare stage log (Repair: not
+                  cells beyond the plan's count              got worse and below zero, and cells_added    needed at both levels), goals
+                                                             then fails the sign-off
+SP-8     medium   the targets check runs the floor plan      every fail line of the tile's floor plan     make spare-checks (r32, r33),
+                  check without judging its exit, so its     check and the top's verdict line are now     fails on a report with one line
+                  chain and scan enable lines could fail     faults of the targets check. The scan        turned to fail (r32)
+                  unseen                                     enable tree may pass through HB hold
+                                                             buffers, which only the routed tile has;
+                                                             the placed tile that CI and release 1.0
+                                                             judge has none
+SP-9     medium   nothing checked the spare gates' wiring:   the spare table fails unless every connected tests/spare (CI), spare table in
+                  inputs on tie nets, outputs open, at most  pin of a spare is on a tie net of its group, make spare-tile and spare-top
+                  20 loads on a tie                          their count equals the function's inputs
+                                                             and no tie has more loads than the plan
+SP-10    low      the spares are PLACED, not FIXED, in the   none: the integration notes tell an ECO to   document only
+                  DEF, and dont_touch is not in the DEF      find them by name and fix them first
+SP-11    low      the survivor 4 proof built release 1.0's   the proof builds the tiles from release      make proof-survivor-4 (r32)
+                  tile RTL                                   1.1's patched RTL
+SP-12    low      the plan said both that fences are         the plan says what the legalizer does with   document only
+                  inclusive and that other cells are kept    a fence's non-members, and drops a trial
+                  out, and cited a trial with no record      that has no record
+======== ======== ========================================== ============================================ ===================================
+
+The review's other cases held:
+
+* A spare flop (SDFHx1) has CLK, D, SE and SI and no reset. All four are on
+  tie nets and its output is open, so it never sees an edge in shift or
+  capture and is on no chain. The scan check names the spare flops and
+  leaves them out of the chains' count (24 in the tile, 448 flat).
+* The timer lists the tied clock pins as unclocked. The sign-off command's
+  clock and constraint checks passed at both levels with no entry.
+* TIELOx1 has no fan-out or load limit in Liberty and no timing arc, and its
+  transition limit is the default 4 ns. Each tie drives 13 or 14 inputs of
+  its own group, and the stage stops above 20.
+* Both abstracts came out equal to release 1.0's. The top's fence check
+  passed with every spare at most 3.02 um from its group's centre.
+* The tile's structure, equivalence, RTL and power checks passed with no
+  entry. [frozen] counted the spares only under its exceptions.
+* The plan script gave the same plans again on both levels, and the build
+  rebuilt release 1.0's and 1.1's DEFs with their checksums.

@@ -12,12 +12,77 @@ The function and the registers are given in the Ruapehu-JEC interface note,
 and the floorplan is derived in the Ruapehu-JEC plan, section Floorplan.
 
 Both levels are signed off in release 1.0 (commit 8336b81, run r29, whose
-top layout is the same as runs r26's to r28's) and in release 1.1 (commit
-f2056c0, run r31). The figures below come from run r29, with flat
-timing and the project's own checks passing on the routed, extracted top,
-unless they name another run. Release 1.1 keeps the top's layout and pins,
-so they hold for it too, but for the figures that its section below gives
-anew (the tile's setup slack, flat timing and power).
+top layout is the same as runs r26's to r28's), in release 1.1 (commit
+f2056c0, run r31) and in release 1.2 (commit 5123418, run r33). The figures
+below come from run r29, with flat timing and the project's own checks
+passing on the routed, extracted top, unless they name another run.
+Releases 1.1 and 1.2 keep the top's pins and abstract, so they hold for
+them too, but for the figures that their sections below give anew.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels and changes nothing that the
+chip sees at the block's boundary. The function, ports, pins, outline,
+blockages, supply pins and both abstracts are release 1.1's, and so release
+1.0's. ``make spare-top-views`` writes the 1.2 views into
+build/spare/jec_top/views:
+
+===================================== ====================================
+Views                                 Release 1.2
+===================================== ====================================
+jec_top.lef, jec_top_pins.csv,        unchanged, equal to release 1.0's
+jec_tile.lef                          (the make rules compare them)
+jec_top_func.sdc, jec_top_shift.sdc   unchanged
+jec_top.gds                           new: the top and the tiles with
+                                      their spares
+jec_top.v, jec_top_pwr.v              new: 384 spare and tie cells added
+jec_top_*.spef                        new: the tie nets and the
+                                      neighbours routed again
+jec_top_slow.lib, jec_top_typical.lib new: the top's timing models over
+jec_top_fast.lib                      the 1.2 tile's models
+jec_tile.v, jec_tile_pwr.v            new: 156 spare and tie cells added
+jec_tile_*.spef                       new: the 1.2 tile's extraction
+jec_tile_*.lib                        new: at most 1.46 ps of setup or
+                                      hold at an input and 0.03 ps of
+                                      clock latency moved
+ports_*.rpt                           new, with release 1.0's slacks
+===================================== ====================================
+
+The spare tables list every spare and tie cell with its group, cell, kind
+and location in um: build/spare/jec_tile/spares.csv for the tile (12
+groups of 13 cells) and build/spare/jec_top/spares.csv for the top (32
+groups of 12). The release 1.2 section of the release notes gives the mix.
+The top's figures that moved (run r32):
+
+=================================== ===================== =====================
+Figure                              Release 1.1 (r31)     Release 1.2 (r32)
+=================================== ===================== =====================
+Top setup at SS (so)                +62.8 ps              +62.5 ps
+Flat setup at SS                    +13.3 ps              +12.9 ps
+Power at TT, full load              91.88 mW              91.89 mW
+Quarter load, idle                  31.67 mW, 1.72 mW     31.68 mW, 1.72 mW
+=================================== ===================== =====================
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A metal-only fix takes the spares nearest to the change from the spare
+table, or by a query on the names in the database. It first marks the
+spares that it will use as FIXED, since the DEF carries them as PLACED, and
+then disconnects each used input from its tie net and connects it to the
+fix's nets. Inputs that the fix leaves unused stay on their tie. A used
+output is connected to the fix's net, and every other output stays open. A
+spare flop's clock goes to the nearest leaf of the clock tree, with the
+skew that the leaf gives, and its scan enable and scan input to ground or
+to a chain. The fix then routes the changed nets alone, with the rest of
+the wiring in place, as the sign-off command's closing notes describe. Its
+sign-off configuration starts its [frozen] table from the 1.2 DEF, keeps
+the placement and lists the changed nets as exceptions, so that the base
+layers are shown to be unchanged. A tie cell whose inputs are all taken
+may be left in place. At the top, expect the router to take up and route
+again neighbours of the changed nets, as it did for the tie nets (358 in
+run r32), unless the fix holds the other wires.
 
 Release 1.1
 -----------

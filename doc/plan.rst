@@ -700,7 +700,10 @@ buffers, and a sixth of its cells are flops, so its group has a second
 inverter. The top is half registers and repeaters, so its group has the
 same two flops among fewer gates. The count is about 2% of each level's
 synthesized cells: 12 tile groups give 156 cells (1.95% of 8,012), and 32
-top groups 384 (2.04% of 18,778).
+top groups 384 (2.04% of 18,778). The tie cells are in that count. The
+spares alone are 132 in the tile (1.65%) and 320 at the top (1.70%). A top
+group has one inverter, so a fix that uses its select as a 2:1 multiplexer
+takes that inverter too.
 
 Spacing
 ~~~~~~~
@@ -710,8 +713,11 @@ Spacing
   within 3 um of its centre, and a grid point without that room moves to the
   nearest point that has it, by up to 3.5 um in the dense band of port
   registers along the north edge. Every point of the core then lies within
-  12.0 um of a group centre. A 3 by 3 grid of 18-cell groups was tried
-  first, and its north row found no room within 4 um of its points.
+  12.0 um of a group centre. The group's cells spread up to 10.3 um from
+  their centre, so the nearest cell of one kind can be farther: a core
+  point may be 16.3 um from the nearest OAI21 and 15.2 um from the nearest
+  spare flop. The room test counts free row length in bins of a whole
+  micron, so its window can be up to 8 um wide rather than 6 um.
 * Top: every register must lie within 25 um of a group. The groups are a
   greedy cover of the 8,710 registers, centred on registers with the same room
   around them, and a group whose registers all have a nearer group is
@@ -719,8 +725,11 @@ Spacing
   west band beside the SRAMs, the stream registers, rotation and AHB-Lite
   logic, 9 in the lower and upper row channels beside the half hubs, 4 in
   the middle channel, 6 in the column channels where the hubs' stubs reach,
-  and 2 in the south margin. A group centred in a fence joins it, since the
-  legalizer keeps other cells out of a fence.
+  and 2 in the south margin. The fences are inclusive regions, but the
+  legalizer places no cell inside a fence that is not one of its members
+  (section Fences and repair cells), so a group centred in a fence joins
+  it. Groups g11 and g29 in the west band lie 1.4 um apart and share their
+  free rows. The cells lie up to 3.0 um from their group's centre.
 
 Ties and clocks
 ~~~~~~~~~~~~~~~

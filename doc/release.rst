@@ -1,10 +1,242 @@
 Ruapehu-JEC releases
 ====================
 
-Two releases have been made. Release 1.1 changes one rule of the tile's
-function by an ECO on release 1.0's routed tile, and leaves the top's
-layout as it is. Release 1.0 stays buildable from its own commit, and from
-any later one with ``make signoff-1.0``.
+Three releases have been made. Release 1.2 adds spare cells to release
+1.1's routed databases at both levels and changes nothing else. Release 1.1
+changes one rule of the tile's function by an ECO on release 1.0's routed
+tile, and leaves the top's layout as it is. Releases 1.0 and 1.1 stay
+buildable from their own commits, and from any later one with
+``make signoff-1.0`` and ``make signoff-1.1``.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 5123418. Its function, ports, pins, outline,
+abstracts and the placement of every release 1.1 cell are release 1.1's.
+It adds groups of spare cells at both levels, so that the next fix can be
+made in the metal layers alone. The plan, section Spare cells, derives the
+count, mix and spacing.
+
+The spares
+~~~~~~~~~~
+
+============ ====== ===================================== ============ ========== ===========================
+Level        Groups Cells in a group                      Spare cells  Tie cells  Spacing
+============ ====== ===================================== ============ ========== ===========================
+jec_tile     12     2 INV, BUF, NAND2, NOR2, AOI21,       132          24         4 by 3 grid, every core
+                    OAI21, XOR2, AO22, 2 SDFH, 2 TIELO                            point within 12.0 um of a
+                                                                                  group centre
+jec_top      32     INV, BUF, NAND2, NOR2, AOI21, OAI22,  320          64         every register within
+                    XOR2, AO22, 2 SDFH, 2 TIELO                                   24.98 um of a group centre
+============ ====== ===================================== ============ ========== ===========================
+
+Every spare input is tied low by a tie cell of its own group, 13 or 14
+inputs a tie, and every output is open. The spare flops' clock, scan enable,
+scan input and data are tied, so they are on no scan chain and on no clock
+tree. Spares are named spare_gNN_FUNCTION_K, tie cells sparetie_gNN_K and
+their nets sparetie_gNN_K_low, and all are dont_touch in the database. make
+writes the spare tables (build/spare/jec_tile/spares.csv and
+build/spare/jec_top/spares.csv), and the table script fails unless every
+connected pin of a spare is on a tie net of its group.
+
+The spare stage (flow/common/spare.tcl) starts from release 1.1's routed,
+repaired database of each level, whose DEF must have the checksum recorded
+from a build of release 1.1 (eco/release_1_1.sha256). It removes the fill,
+creates the spares and tie cells at the group centres from the plan, places
+them with every existing cell locked, routes the tie nets, extracts, would
+repair only where a slack got worse and below zero, fills again, and writes
+the database, DEF, netlist and SPEF. Neither level is placed, clock-tree
+built or routed again as a whole. The tile's LEF and the top's LEF and pin
+list equal release 1.0's.
+
+The [frozen] report
+~~~~~~~~~~~~~~~~~~~
+
+Both levels are compared with release 1.1's DEF. The spares and tie cells
+are the only exception (spare_*, sparetie_*). The release run's items and
+goals, condensed to a line for each group, for the tile:
+
+::
+
+  PASS  frozen       9 of 9 items passed
+          ports, netlist, clock_tree, logic, placement, pins, pin_order, outline: 0 changes
+          listed: 0 frozen.except names that match no change
+          note: netlist: frozen.except allows 156 changes
+          note: clock_tree: frozen.except allows 24 changes
+          note: logic: frozen.except allows 24 changes
+  goals   cells_added 156 (at most 156), cells_removed 0 (at most 0),
+          cells_resized 0 (at most 0), cells_moved 0 (at most 0),
+          nets_rerouted 48 (at most 60)
+
+and for the top:
+
+::
+
+  PASS  frozen       9 of 9 items passed
+          ports, netlist, clock_tree, logic, placement, pins, pin_order, outline: 0 changes
+          listed: 0 frozen.except names that match no change
+          note: netlist: frozen.except allows 384 changes
+          note: clock_tree: frozen.except allows 64 changes
+          note: logic: frozen.except allows 64 changes
+  goals   cells_added 384 (at most 384), cells_removed 0 (at most 0),
+          cells_resized 0 (at most 0), cells_moved 0 (at most 0),
+          nets_rerouted 422 (at most 440)
+  levels  jec_tile: build/signoff/jec_tile_1_2/report.json says PASS
+
+The clock tree notes count the spare flops' tied clock pins. The nets
+routed again are the tie nets and the neighbours that the router took up
+and routed again: 24 signal nets in the tile, and 358 at the top, five of
+them clock leaves, which keep their double-spacing rule. Unlike release
+1.1's, the top's [frozen] table now compares placement, pins and outline as
+well and counts the nets routed again, since the 1.2 top's DEF differs
+from its start. Wires are not a kept item at either level, because the fill
+moves and the router mends neighbours, so nets_rerouted bounds them.
+
+Figures
+~~~~~~~
+
+Every figure of release 1.1 that the spares could move was measured again
+on the 1.2 build (run r32, and again in the release run r33):
+
+=================================== ===================== =====================
+Figure                              Release 1.1 (r31)     Release 1.2 (r32)
+=================================== ===================== =====================
+Tile setup at SS (so)               +25.7 ps              +25.7 ps
+Tile hold at FF (so)                +7.05 ps              +7.03 ps
+Tile power at TT (so)               2.7753 mW             2.7757 mW
+Top setup at SS (so)                +62.8 ps              +62.5 ps
+Top hold at FF (so)                 +6.2 ps               +6.2 ps
+Top clock slew at TT (so)           59.2 ps               59.2 ps
+Top port skew (so)                  39.4 ps               39.4 ps
+Static drop VDD, VSS (so)           1.35%, 1.19%          1.35%, 1.19%
+Flat setup at SS                    +13.3 ps              +12.9 ps
+Flat hold at SS, at FF              +18.5 ps, +7.9 ps     +18.5 ps, +7.9 ps
+Power at TT, full load              91.88 mW              91.89 mW
+Quarter load                        31.67 mW, 34.47%      31.68 mW, 34.47%
+Idle                                1.72 mW, 1.87%        1.72 mW, 1.88%
+With the SRAMs (an estimate)        39.07%, 7.79%         39.07%, 7.79%
+=================================== ===================== =====================
+
+No slack, slew or skew moved by more than 0.4 ps. The tile's timing models
+moved by at most 1.46 ps of setup or hold at an input (tree_stream[19] at
+SS) and 0.03 ps of clock latency, and the views' port slacks are release
+1.0's exactly.
+
+Verdicts
+~~~~~~~~
+
+One ``make signoff`` from a clean checkout of the release commit, into an
+empty build folder beside a copy of the specification's locked limits,
+built release 1.0's and 1.1's databases, found their DEFs equal to the
+recorded checksums, ran the spare stage at both levels and the sign-off
+command on jec_tile_1_2 and then jec_top_1_2, flat timing, the 1.2 tile's
+proof and the own checks, and passed (run r33, 94 minutes). Both 1.2 DEFs
+are run r32's byte for byte. The sign-off command was then run with
+``--release`` on that build for each level:
+
+============ ============= ======================================================
+Level        Verdict       Figures (so)
+============ ============= ======================================================
+jec_tile_1_2 SIGNOFF PASS  setup +25.7 ps at SS, hold +7.03 ps at FF, static
+                           drop 0.42%, 2.78 mW at TT, 30 checks passed
+jec_top_1_2  SIGNOFF PASS  setup +62.5 ps at SS, hold +6.2 ps at FF, clock slew
+                           59.2 ps at TT, static drop 1.35% (VDD) and 1.19%
+                           (VSS), routing, DRC and LVS clean, 32 checks passed
+============ ============= ======================================================
+
+The verdict lines:
+
+    SIGNOFF PASS jec_tile_1_2: 30 passed; not applicable: macros, antenna, levels, faults
+    SIGNOFF PASS jec_top_1_2: 32 passed; not applicable: antenna, faults
+
+Both configurations include the specification's locked limits, and lock,
+[frozen], goals and record passed in both. The top's level check found the
+tile's release run passing. The routed netlists are shown equal to release
+1.1's RTL at both levels: the sign-off command's equivalence check proves
+each routed netlist equal to its synthesized one and its RTL check the
+synthesized one equal to the RTL, which is release 1.1's at the top, and
+``make spare-tile-equiv`` proves the 1.2 tile equal to release 1.1's
+patched RTL with scan held off. No check needed an entry for the spares.
+The tile's release run left survivors 8, 92, 93 and 113, all answered as in
+release 1.1. The top's release run left survivors 4 and 30, as in release
+1.1, so its own bench caught 28 of 30 (93.3%).
+signoff/pending is empty.
+
+Survivor 4
+~~~~~~~~~~
+
+The top's survivor 4 (the upper stream register's word gate not opened by
+reset) was given to the equivalence tool in a sequential mode from reset
+(``make proof-survivor-4``). The job compares jec_top's 84 output bits and
+the pins of the two SRAMs, which are black boxes. The sixteen tiles are
+built from release 1.1's patched RTL, so that their own control decides when
+the streamed words are read. rst_n and hresetn are held low together for
+three rounds of clk and hclk and one more clk edge, scan_en is held at 0,
+every other input is free after reset, registers that no reset sets are
+taken under the tool's strict default rule rather than its looser
+chosen_after_reset, and glitches and crossings are not checked. The proof
+ends INCONCLUSIVE, so survivor 4 stays open:
+
+::
+
+  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1879 s;
+  no-proof no relation between the registers was found; the reset leaves registers unset, so it may hold
+  with unset_registers: chosen_after_reset
+
+The job compared 84 outputs and 530 SRAM pins of a 166,644-cell netlist with
+29,803 registers, and left 120,930 compare points undecided (run r32, 4
+threads, 4.9 GB). The bad mutant, whose gate never opens outside reset, must
+be found different, but under the same job it also ended INCONCLUSIVE after
+1880 s. A difference of that mutant reaches a port only through a tile's
+result, many cycles after an ensemble load, which is deeper than the search
+went. A second bad mutant (``make proof-survivor-4-unselected``, added after
+the release commit) has the same word gate as the survivor and ties the
+fabric slave's select low. Under the same job it was found NOT-EQUIVALENT
+at ahb_hreadyout in 4 frames after 256 s, so the job does see a difference
+at the ports. With a budget of one second the proof target fails, as an
+undecided proof must. The tool's suggestion, chosen_after_reset, lets a
+pass say less and was not tried, because the bad mutant would first have to
+fail under it.
+
+With the tiles as black boxes as well, an earlier job found the mutant
+different at the tiles' tree_stream pins: the mutant's gate is open one
+clock edge less as reset ends, so the two designs copy a different word to
+tiles 2 and 3. Whether a tile reads that word before it is loaded again is
+what a box cannot show, so the tiles are built as logic. That job was run from
+the working tree and its log was not kept.
+
+Weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The router took up and routed again 358 neighbours of the top's tie nets,
+  five clock leaves among them. Clock slew, port skew and every slack are
+  as in release 1.1, and the leaves keep their spacing rule, but their
+  wires are new. Holding every other wire while the tie nets are routed
+  (as special nets in a scratch session, with the tie nets spliced back)
+  was not done, and the top's bound of 440 nets was set from this count.
+* The survivor 4 proof is undecided, and so is its job on the bad mutant
+  whose gate never opens. The job was seen to fail only on a shallower bad
+  mutant, a fabric slave that is never selected.
+* The group centres meet the spacing of the plan, but a group's cells
+  spread up to 10.3 um from the centre in the tile, so the nearest spare of
+  one kind can be 16.3 um away (OAI21). No stage bounds that spread. Two top
+  groups (g11 and g29) lie 1.4 um apart.
+* The spares are PLACED, not FIXED, in the DEF, and dont_touch is in the
+  database alone.
+* The routed upper channel at the top is 59.0% full with fill left out
+  (58.6% in release 1.1's routed DEF, measured the same way by command in
+  r32), against the 58% that the plan sets at placement.
+  The judged figure is placement's 56.9% with the spares' 0.4% added,
+  57.3%, which is thin.
+* The spares are 1.65% of the tile's synthesized cells and 1.70% of the
+  top's, and about 2% with their tie cells.
+* ``make signoff-1.0`` and ``make signoff-1.1`` were not run at the release
+  commit. The 1.2 build rebuilt both releases' DEFs with their recorded
+  checksums, but their sign-off configurations did not run there.
+* scripts/release_1_2.sh repeats the step runner of the earlier releases'
+  scripts, which stay as they were.
+* Release 1.1's and 1.0's weaknesses below hold for 1.2 too, but for the
+  figures above.
 
 Release 1.1
 -----------

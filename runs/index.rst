@@ -62,4 +62,8 @@ r30 tile  1.1 ECO, whole sign-off    +25.7 (so)  0      +7.1 (FF, so) 0        0
 r30 top   1.1, whole sign-off        +62.8 (so)  0      +6.2 (FF, so) 0        0      6,106 um2, 49.9%  62433c2
 r31 tile  release 1.1 sign-off       +25.7 (so)  0      +7.1 (FF, so) 0        0      1,440 um2, 73.9%  f2056c0
 r31 top   release 1.1 sign-off       +62.8 (so)  0      +6.2 (FF, so) 0        0      6,106 um2, 49.9%  f2056c0
+r32 tile  1.2 spares, whole sign-off +25.7 (so)  0      +7.0 (FF, so) 0        0      1,460 um2, 74.3%  43ef866
+r32 top   1.2 spares, goal missed    +62.5 (so)  0      +6.2 (FF, so) 0        0      6,160 um2, 50.0%  43ef866
+r33 tile  release 1.2 sign-off       +25.7 (so)  0      +7.0 (FF, so) 0        0      1,460 um2, 74.3%  5123418
+r33 top   release 1.2 sign-off       +62.5 (so)  0      +6.2 (FF, so) 0        0      6,160 um2, 50.0%  5123418
 === ===== ========================== =========== ====== ============= ======== ====== ================= =======

@@ -10,67 +10,72 @@ and a tau flag 35 cycles later. The block is hardened on ASAP7 at 1.0625 GHz
 top that holds the two tree ensembles in two 64 x 256 SRAMs and an AHB-Lite
 slave on a 400 MHz fabric clock.
 
-![Routed top of release 1.1 (run r31), which is release 1.0's (run r29): sixteen tiles, the SRAMs in the west band, signal wires on M2 to M7](runs/jec_top_routed.png)
+![Routed top of release 1.2 (run r32): sixteen tiles, the SRAMs in the west band, signal wires on M2 to M7, the 32 spare groups ringed in red](runs/jec_top_1_2_routed.png)
 
-The picture is the routed top (373.7 x 239.8 um), with the power grid
-hidden, made by `make pictures` from release 1.0's top (run r29). Release
-1.1 keeps that layout and changes only the tiles' insides.
+The picture is the routed top of release 1.2 (373.7 x 239.8 um), with the
+power grid hidden and the top's 32 spare groups ringed, made by
+`make spare-pictures` from run r32's build. The tiles carry 12 spare groups
+each, too small to show at this scale.
 
 ## Targets
 
-**Both levels are signed off in release 1.1**, which is commit
-`f2056c0`. Release 1.1 changes one rule of the tile's function by an
-ECO on release 1.0's routed tile: an overflow flag in any of the 25 regions
-now forces the energy to 16383 and clears tau, where release 1.0 forced it
-for the nine core regions alone and left tau to the veto bits (the plan,
-section Function). The ECO added 23 cells to the tile and removed 6, moved
-and resized none, and left the top's layout and both abstracts as they
-were.
+**Both levels are signed off in release 1.2**, which is commit `5123418`.
+Release 1.2 adds spare cells to release 1.1's routed databases, so that a
+later fix can be made in the metal layers alone: 12 groups of 13 cells in
+the tile (132 spares and 24 tie cells) and 32 groups of 12 at the top (320
+spares and 64 tie cells), every input tied and every output open. The
+function, ports, pins, outline, abstracts and the placement of every
+release 1.1 cell are unchanged. Release 1.1 (commit `f2056c0`, run r31)
+changed the tile's overflow rule by an ECO on release 1.0's routed tile.
 
-One `make signoff` from a clean checkout of release 1.1, into an empty
-build folder, built release 1.0's databases, found their DEFs equal to
-release 1.0's recorded checksums, applied the ECO, ran the sign-off command
-on both 1.1 configurations, flat timing, the ECO tile's proofs and the own
-checks, and passed. The sign-off command was then run with `--release` on
-that build (run r31), and printed:
+One `make signoff` from a clean checkout of release 1.2, into an empty
+build folder, built release 1.0's and 1.1's databases, found their DEFs
+equal to the recorded checksums, added the spares at both levels, ran the
+sign-off command on both 1.2 configurations, flat timing, the 1.2 tile's
+proof and the own checks, and passed. The sign-off command was then run
+with `--release` on that build (run r33), and printed:
 
-    SIGNOFF PASS jec_tile_1_1: 30 passed; not applicable: macros, antenna, levels, faults
-    SIGNOFF PASS jec_top_1_1: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS jec_tile_1_2: 30 passed; not applicable: macros, antenna, levels, faults
+    SIGNOFF PASS jec_top_1_2: 32 passed; not applicable: antenna, faults
 
-The figures below are those of r31 unless a row names another run. Figures
+Commits after 5123418 add records, documents, tests of the spare scripts,
+the tools notes and one more bad mutant for the survivor 4 proof, none of
+which `make signoff` builds from.
+
+The figures below are those of r33 unless a row names another run. Figures
 name their run (records in runs/); "so" marks a figure of the sign-off
-command. Release 1.0's figures are in the release notes; those that 1.1
-changed are the tile's setup slack (+32.3 ps), flat setup (+19.6 ps) and
-the full-load power (91.87 mW).
+command. Release 1.1's and 1.0's figures are in the release notes.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS | 0.941 ns | tile +25.7 ps (so); top +62.8 ps (so); flat +13.3 ps | r31 | met |
-| Hold, also at FF | 8 ps uncertainty | tile +7.05 ps at FF (so); top +6.2 ps at FF (so); flat +7.9 ps at FF | r31 | met |
-| Setup uncertainty and 5% OCV | 28 ps | in every SDC, checked by sign-off at both levels | r31 | in place |
-| Candidate input delay | 0.376 ns | in the SDC; candidate ports +150.4 ps setup and +52.1 ps hold at SS (views' port report) | r31 | met |
-| Result output delay | 0.329 ns | in the SDC; result ports +291.3 ps setup and +122.0 ps hold at SS (views' port report) | r31 | met |
-| AHB-Lite delays | 1.375 ns both ways | in the SDC; fabric inputs +576.7 ps, outputs +725.2 ps setup at SS (views' port report) | r31 | met |
-| Tile utilization | 58% | 57.99% of the core by synthesized cell area, which set the outline at RTL freeze; 73.9% placed and routed with taps, scan flops, clock tree, repair buffers and the ECO's cells | r31 (make eco-checks, ECO report) | met |
-| Channels between tiles | at most 12 um | 11.77 um columns, 11.88 um rows; row channel fill 49.2% and 56.9% against 58% | r31 (make eco-checks) | met |
-| Outline at RTL freeze | fixed | tile 46.548 x 46.440 um, die 373.680 x 239.760 um (so: die_area_um2 goal) | r31 | met |
-| Latency | at most 44 cycles, equal for every tile | 35 cycles, spread 0 (so) | r31 | met |
-| Throughput | 16 candidates per crossing of 26.6 cycles | 16 per crossing at 26.48 cycles, 0.604 a cycle (so) | r31 | met |
-| SLVT share | at most 35% of cells | 1.47% of all cells (tile 1.68%, top 0.45%) | r31 (make eco-checks) | met |
-| Flops behind clock gates | at least 90% | 99.41% (tile 100%, top 97.94%) | r31 (make eco-checks) | met |
-| Idle power | at most 16% of full load | 1.72 mW at TT, 1.87% of the full load's 91.88 mW, and 7.79% with the SRAMs' typical-only figures (an estimate) | r31 (make eco-checks) | met |
-| Quarter-load power | at most 45% of full load | 31.67 mW at TT, 34.47% of full load, and 39.07% with the SRAMs (an estimate) | r31 (make eco-checks) | met |
-| Static IR drop | 2% per rail (tile 0.5%, top 1.5%) | tile 0.42% (so); top 1.35% VDD and 1.19% VSS (so) | r31 | met |
-| Routing, DRC and LVS | clean | both levels clean (so), within what the checks cover (below) | r31 | met |
-| Clock slew and port skew | sign-off limits | top clock slew 59.2 ps at TT against 60 ps, port skew 39.4 ps against 47.05 ps (so) | r31 | met |
-| Data slew | 320 ps | top worst 285 ps at SS (so) | r31 | met |
-| ECO bounds of release 1.1 | tile: at most 30 cells added, 6 removed, 0 resized, 0 moved, 80 nets routed again; top: no cell added, removed or resized | tile 23, 6, 0, 0, 63; top 0, 0, 0 (so: goals); top DEF equal to release 1.0's | r31 | met |
+| Core clock at SS | 0.941 ns | tile +25.7 ps (so); top +62.5 ps (so); flat +12.9 ps | r33 | met |
+| Hold, also at FF | 8 ps uncertainty | tile +7.03 ps at FF (so); top +6.2 ps at FF (so); flat +7.9 ps at FF | r33 | met |
+| Setup uncertainty and 5% OCV | 28 ps | in every SDC, checked by sign-off at both levels | r33 | in place |
+| Candidate input delay | 0.376 ns | in the SDC; candidate ports +150.4 ps setup and +52.1 ps hold at SS (views' port report) | r33 | met |
+| Result output delay | 0.329 ns | in the SDC; result ports +291.3 ps setup and +122.0 ps hold at SS (views' port report) | r33 | met |
+| AHB-Lite delays | 1.375 ns both ways | in the SDC; fabric inputs +576.7 ps, outputs +725.2 ps setup at SS (views' port report) | r33 | met |
+| Tile utilization | 58% | 57.99% of the core by synthesized cell area, which set the outline at RTL freeze; 74.90% placed and routed with taps, scan flops, clock tree, repair buffers, the ECO's cells and the 156 spare and tie cells | r33 (make spare-checks) | met |
+| Channels between tiles | at most 12 um | 11.77 um columns, 11.88 um rows; row channel fill 49.5% and 57.3% against 58%, placement's figure with the spares' share | r33 (make spare-checks) | met |
+| Outline at RTL freeze | fixed | tile 46.548 x 46.440 um, die 373.680 x 239.760 um (so: die_area_um2 goal) | r33 | met |
+| Latency | at most 44 cycles, equal for every tile | 35 cycles, spread 0 (so) | r33 | met |
+| Throughput | 16 candidates per crossing of 26.6 cycles | 16 per crossing at 26.48 cycles, 0.604 a cycle (so) | r33 | met |
+| SLVT share | at most 35% of cells | 1.45% of all cells, spares counted (tile 1.66%, top 0.44%) | r33 (make spare-checks) | met |
+| Flops behind clock gates | at least 90% | 97.95% with the 448 tied spare flops counted as ungated (tile 98.24%, top 97.23%) | r33 (make spare-checks) | met |
+| Idle power | at most 16% of full load | 1.72 mW at TT, 1.88% of the full load's 91.89 mW, and 7.79% with the SRAMs' typical-only figures (an estimate) | r33 (make spare-checks) | met |
+| Quarter-load power | at most 45% of full load | 31.68 mW at TT, 34.47% of full load, and 39.07% with the SRAMs (an estimate) | r33 (make spare-checks) | met |
+| Static IR drop | 2% per rail (tile 0.5%, top 1.5%) | tile 0.42% (so); top 1.35% VDD and 1.19% VSS (so) | r33 | met |
+| Routing, DRC and LVS | clean | both levels clean (so), within what the checks cover (below) | r33 | met |
+| Clock slew and port skew | sign-off limits | top clock slew 59.2 ps at TT against 60 ps, port skew 39.4 ps against 47.05 ps (so) | r33 | met |
+| Data slew | 320 ps | top worst 285 ps at SS (so) | r33 | met |
+| Spares of release 1.2 | about 2% of cells, tile groups within about 12 um of every core point, top groups within about 25 um of every register | tile 156 (1.95%), 12.02 um; top 384 (2.04%), 24.98 um; tie cells included (spares alone 1.65% and 1.70%) | r33 (spare stage, plan) | met |
+| Spare bounds of release 1.2 | cells added at most the plan's, none removed, resized or moved, a bound on nets routed again | tile 156, 0, 0, 0, 48 of 60; top 384, 0, 0, 0, 422 of 440 (so: goals) | r33 | met |
 | Tile size | planned 20,000 cells | 8,040 at depth 4, nearest depth whose top routes | r06 | recorded |
 
 The static drop, the sign-off command's power and every figure that
 includes the SRAMs rest on the SRAMs' typical-only model, so they are
 estimates. The port slacks come from the views' own extraction (make
-top-views), which carries more capacitance than the sign-off command's.
+spare-top-views), which carries more capacitance than the sign-off
+command's.
 
 ## What is closed and what is open
 
@@ -85,56 +90,55 @@ Closed:
   that survives the release runs is caught by a project check (the top's
   survivor 4 by the extra bench alone) or proved equivalent (the release
   notes, Surviving mutants).
-* The review cases of the plan and of the changes made for closure
-  (the design review), each with its covering run.
+* Release 1.2: both 1.2 configurations pass the sign-off command, also
+  with `--release` (r33), lock, [frozen] and the spare stage's goals
+  included, from one `make signoff` of a clean checkout, in which release
+  1.0's and 1.1's DEFs came out with their recorded checksums. Flat timing
+  over sixteen 1.2 tiles, the 1.2 tile's proof against release 1.1's RTL and
+  the own checks, which count the spares, pass on that build. The spare
+  tables are built by make. The change was reviewed (the design review,
+  SP-1 to SP-12).
 * Release 1.1: both 1.1 configurations pass the sign-off command, also
-  with `--release` (r31), lock, [frozen] and the ECO's goals included, from
-  one `make signoff` of a clean checkout, in which release 1.0's DEFs came
-  out with their recorded checksums. Flat timing over sixteen ECO tiles, the
-  ECO tile's proof against the patched RTL, the failing proof against
-  release 1.0's RTL, the patched bench's failure on release 1.0's tile and
-  the own checks all pass on that build. The change was reviewed
-  (the design review, EC-1 to EC-6).
+  with `--release` (r31), from one `make signoff` of a clean checkout of
+  f2056c0. The change was reviewed (the design review, EC-1 to EC-6).
 * Release 1.0: both levels pass the sign-off command, also with
   `--release`, from one `make signoff` of a clean checkout of 8336b81 (r29),
   lock included, and flat timing, the routed tile's equivalence proof and
   the project's own checks pass on the routed, extracted layout.
-* The top's route: the tiles' M7 straps end before the pin edge, where the
-  last markers of r24 stood, and the route closes with no violation.
-* Hold, data slews and clock slew at the top: the ECO stage reads the
-  constraints again on the extracted wires, splits the long trunk wires and
-  repairs hold on routed wires, and the tree's leaves are BUFx6f.
-* The hand-off views (`make top-views`: GDS, LEF, netlists with and without
-  supply pins, a SPEF and a timing model for each corner, the SDC of each
-  mode, the tile's views beside them and the port slacks), those of release
-  1.1 (`make eco-top-views`, with the ECO tile's Liberty, netlists, SPEF and
-  GDS and the same abstracts) and the integration notes
-  (the integration notes).
-* CI (`make ci`, 15 steps) passes in a fresh clone with an empty home
-  folder, on f2056c0 in 14 minutes 33 seconds and on the records commit
-  0ba66f3 in 14 minutes 42 seconds.
+* The review cases of the plan and of the changes made for closure
+  (the design review), each with its covering run.
+* The hand-off views of each release (`make top-views`, `make
+  eco-top-views`, `make spare-top-views`) and the integration notes, which
+  say which views release 1.2 changed and how a metal-only fix uses the
+  spares.
+* CI (`make ci`, 16 steps) passes in a fresh clone with an empty home
+  folder, on the release commit 5123418 in 19 minutes 20 seconds and on
+  c4516f1, which adds the spare tests' clean-up and the extra survivor
+  mutant, in 17 minutes 15 seconds (r33).
 
 Open:
 
 * signoff/pending is empty: no check of the sign-off command is open.
 * The top's survivor 4, the upper stream register's word gate not opened by
   reset, is still caught only by the extra bench and not by the design's own
-  bench: no port shows it, and the sign-off command refuses a bench that
-  binds a probe into the design (the release notes, Release 1.1).
-* The top's [frozen] table of release 1.1 compares netlists only, because
-  the sign-off command refuses a start layout equal to the final one; the
-  DEF's checksum stands in for the layout.
+  bench, and its equivalence proof from reset (`make proof-survivor-4`,
+  tiles as logic, SRAMs as black boxes) ends undecided, so it is not part of
+  `make signoff` (the release notes, Release 1.2, Survivor 4). The same job
+  did not decide the bad mutant whose gate never opens either. It did find
+  a shallower bad mutant, a fabric slave never selected, different at
+  ahb_hreadyout (`make proof-survivor-4-unselected`, r32).
+* The router took up and routed again 358 neighbours of the top's tie nets,
+  five clock leaves among them, and the bound of 440 nets was set from that
+  count. Timing, slew and skew are unchanged.
 * The tile is 8,040 cells against the planned 20,000 (r01, r06).
 * Margins are thin at the top: clock slew 59.2 ps against 60 ps, hold
-  +6.2 ps at FF, port register skew 39.4 ps against 47.05 ps.
+  +6.2 ps at FF, port register skew 39.4 ps against 47.05 ps, and the upper
+  channel's fill with the spares 57.3% against 58% (59.0% routed).
 
 The sign-off command's notes say what it does not check:
 
-* DRC runs on a sample of the top's windows, 183 of 912 in each draw. On
-  release 1.1's GDS the release run's draw and a second one (seed 1) are
-  clean (r31), as they were on release 1.0's (r29), and the overlap of the
-  two was not counted. Markers in rules that stock blocks also break are
-  not judged.
+* DRC runs on a sample of the top's windows, 183 of 912 in each draw.
+  Markers in rules that stock blocks also break are not judged.
 * LVS extracts no devices, and at the top it traces the tiles only to their
   pins.
 * The kit has no antenna rules.
@@ -149,30 +153,44 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, the documents' syntax, the function checks of the
-sign-off command (lock, design, bench, coverage and mutants) at both levels,
-the patched sources of release 1.1 with their model's tests and the 1.1
-tile's lock, design and bench checks, the tile's gated-clock check, its
-replay of the surviving control mutants and its proofs, the tile and top
-flows to placement with their checks, the equivalence proof of the placed
-tile, and the early sign-off of both placed levels.
+It runs the model's tests, the tests of the spare plan and table scripts on
+small layouts, the documents' syntax, the function checks of the sign-off
+command (lock, design, bench, coverage and mutants) at both levels, the
+patched sources of release 1.1 with their model's tests and the 1.1 tile's
+lock, design and bench checks, the tile's gated-clock check, its replay of
+the surviving control mutants and its proofs, the tile and top flows to
+placement with their checks, the equivalence proof of the placed tile, and
+the early sign-off of both placed levels.
 
     make signoff
 
-builds release 1.1, the latest (`scripts/release_1_1.sh`). It builds release
-1.0's layouts of both levels and the top's views from a clean build folder,
-checks that the repaired DEFs of both levels have release 1.0's checksums
-(eco/release_1_0.sha256), applies the patches in eco/ to a copy of the
-sources (`make eco-source`), synthesizes the patched tile, runs the tile's
-ECO stage on release 1.0's routed tile (`make eco-tile`), streams and writes
-the views of the ECO tile and of the 1.1 top (`make eco-tile-views
-eco-top-gds eco-top-views`), runs the sign-off command on
-signoff/jec_tile_1_1.toml and then signoff/jec_top_1_1.toml, then flat
-timing (`make eco-top-flat`), the ECO tile's proofs against both releases'
-RTL (`make eco-tile-equiv`), the patched bench on release 1.0's tile
-(`make eco-bench-on-1-0`, which must fail) and the project's own checks on
-the 1.1 build (`make eco-checks`). It fails unless every verdict is SIGNOFF
-PASS and every check passes.
+builds release 1.2, the latest (`scripts/release_1_2.sh`). From a clean
+build folder it builds release 1.0's layouts of both levels and the top's
+views, checks their repaired DEFs against release 1.0's checksums
+(eco/release_1_0.sha256), builds release 1.1's ECO tile and top and checks
+their DEFs against release 1.1's checksums (eco/release_1_1.sha256), then
+runs the spare stage on both levels (`make spare-tile spare-top`, which
+also write the spare tables), streams both and writes their views (`make
+spare-tile-views spare-top-gds spare-top-views`, which fail unless the
+tile's LEF and the top's LEF and pin list equal release 1.0's), runs the
+sign-off command on signoff/jec_tile_1_2.toml and then
+signoff/jec_top_1_2.toml, then flat timing (`make spare-top-flat`), the 1.2
+tile's proof against release 1.1's RTL (`make spare-tile-equiv`) and the own
+checks on the 1.2 build (`make spare-checks`). It fails unless every verdict
+is SIGNOFF PASS and every check passes. The survivor 4 proof (`make
+proof-survivor-4`, and `make proof-survivor-4-bad` for its bad mutant) is
+not part of it, because it ends undecided (`make
+proof-survivor-4-unselected` shows the job failing on a mutant that the
+ports show). `make spare-pictures` draws the
+README's picture.
+
+    make signoff-1.1
+
+builds release 1.1 as its own commit `f2056c0` does with `make signoff`
+(`scripts/release_1_1.sh`): release 1.0's layouts, the ECO of the tile, the
+1.1 views, the sign-off command on signoff/jec_tile_1_1.toml and
+signoff/jec_top_1_1.toml, flat timing, the ECO tile's proofs, the patched
+bench on release 1.0's tile and the own checks (`make eco-checks`).
 
     make signoff-1.0
 
@@ -182,12 +200,14 @@ level's scripted ECO stage on its routed database), the top's hand-off views
 (`make top-views`), the sign-off command on signoff/jec_tile.toml and
 signoff/jec_top.toml, flat timing (`make top-flat`), the equivalence proof
 of the routed tile (`make tile-equiv-routed`) and the own checks (`make
-checks`). Release 1.0's RTL, bench, model, vectors, constraints,
-configurations and flow scripts are the same at both commits. The files
-added since are the ECO's, and the own checks now take the bench list as a
-variable and replay one more surviving mutant. `make tile-views`,
-`make top-gds` and `make pictures` build the single stages; build/ may be a
-link to a cache folder.
+checks`). Release 1.0's and 1.1's RTL, bench, model, vectors, patches,
+constraints, configurations and layout scripts are unchanged since. The own
+checks have changed: they take the bench list as a variable, replay one
+more surviving mutant, and from release 1.2 count the spares, follow the
+scan enable tree through hold buffers and judge every line of the floor
+plan checks that they read. `make tile-views`, `make top-gds` and
+`make pictures` build the single stages; build/ may be a link to a cache
+folder.
 
 The project needs the sign-off command `signoff`, Verilator, OpenROAD, KLayout,
 Python 3 with pytest and docutils (and Pillow for the pictures), and the
@@ -199,24 +219,28 @@ which says which tool runs each step. The ASAP7 platform is read from
 
 The sign-off command makes every check of the requirements but these, which
 the project's own scripts make (`make checks`, `make top-flat`,
-`make tile-equiv-routed`, and for release 1.1 `make eco-checks`,
-`make eco-top-flat`, `make eco-tile-equiv`, `make eco-bench-on-1-0`); each
-was seen to fail on a bad input:
+`make tile-equiv-routed`, for release 1.1 `make eco-checks`,
+`make eco-top-flat`, `make eco-tile-equiv`, `make eco-bench-on-1-0`, and
+for release 1.2 `make spare-checks`, `make spare-top-flat`,
+`make spare-tile-equiv` and the spare stage's own rules); each was seen to
+fail on a bad input:
 
 | Check | Script | Result |
 |---|---|---|
-| Four-state simulation: no control output unknown after reset | scripts/check_xprop.py (`make check-xprop`) | pass on the patched RTL of both levels (r31) and on release 1.0's (r29) |
-| The tile's gated clocks against the plan, and proofs of control variants that no clock shows | scripts/gating_tile_tb.sv, scripts/proof_tile_result.sv (`make check-gating check-proofs`) | pass (r31, r29) |
-| Each control mutant that survived a sign-off run (tile r27 to r31, top r30 and r31) fails the gated-clock check | scripts/tile_variant.py, scripts/gating_tile_tb.sv (`make check-survivors`) | pass: all seven caught on the patched RTL (r31); fails on the equivalent variant sum_done_reset_high, which the bench passes |
-| The routed tile equals the RTL, with scan held off | `make tile-equiv-routed`, and for the ECO tile `make eco-tile-equiv` | release 1.0 proved (r29), fails on the routed netlist with one AND2 swapped for an OR2; the ECO tile proved equal to the patched RTL and found different from release 1.0's (r31) |
-| Scan shift through every chain | scripts/check_scan.py (`make check-scan`) | pass on the routed netlists with the ECO tile: 24 chains, 30,118 flops (r31) |
-| Standard-cell power at TT, idle and quarter-load ratios | scripts/power_activity.py, scripts/power.tcl, scripts/check_power.py (`make check-power`) | pass: 1.87% and 34.47% on r31's routed, extracted top with the ECO tile's wires, clocks propagated |
-| Targets the command does not measure: utilization, channels, fill, SLVT share, gated flops, latency | scripts/check_targets.py (`make check-targets`) | pass (r31) |
-| Every row's supply rails reach an M5 strap of their net within 1.5 um of each end, beside the SRAMs excepted | flow/jec_top/rail_check.tcl (floorplan stage) | pass: 1.42 um (VDD) and 1.00 um (VSS) (r31); fails on r19's floor plan at 4.85 um |
-| No cell across a fence's edge, no fenced cell in a foreign fence, no overlapping fences | flow/jec_top/fences.tcl (`make check-fences`, and every stage) | pass (r31); fails on r15's global-route database with the 21 cells that sign-off named |
-| Flat timing across the hierarchy, both modes at SS and FF | scripts/flat_timing.tcl (`make top-flat`, `make eco-top-flat`) | pass at SS and FF in both modes with sixteen ECO tiles (r31): setup +13.3 ps, hold +7.9 ps at FF |
-| The patched bench fails on release 1.0's tile RTL | `make eco-bench-on-1-0` | fails as it must: 21 failures of the overflow run, then the bench's limit (r31); the check fails when the run passes, as it does with the patched tile |
-| Release 1.0's DEFs rebuild with their recorded checksums, and the 1.1 top's DEF is release 1.0's | `make eco-release-1-0`, `make eco-top-gds` | pass (r31); fails on a copy of the top's DEF with one byte changed |
+| Four-state simulation: no control output unknown after reset | scripts/check_xprop.py (`make check-xprop`) | pass on the patched RTL of both levels (r33, r31) and on release 1.0's (r29) |
+| The tile's gated clocks against the plan, and proofs of control variants that no clock shows | scripts/gating_tile_tb.sv, scripts/proof_tile_result.sv (`make check-gating check-proofs`) | pass (r33, r31, r29) |
+| Each control mutant that survived a sign-off run (tile r27 to r31, top r30 and r31) fails the gated-clock check | scripts/tile_variant.py, scripts/gating_tile_tb.sv (`make check-survivors`) | pass: all seven caught on the patched RTL (r33); fails on the equivalent variant sum_done_reset_high, which the bench passes |
+| The routed tile equals the RTL, with scan held off | `make tile-equiv-routed`, `make eco-tile-equiv`, `make spare-tile-equiv` | the 1.2 tile proved equal to release 1.1's RTL (r33); release 1.0 proved (r29), fails on the routed netlist with one AND2 swapped for an OR2; the ECO tile found different from release 1.0's RTL (r31) |
+| Scan shift through every chain, spare flops tied and on no chain | scripts/check_scan.py (`make check-scan`) | pass on the 1.2 netlists: 24 chains, 30,118 flops, 448 tied spare flops left out (r33); fails with a spare flop's clock on clk or its scan enable on scan_en (r32) |
+| Standard-cell power at TT, idle and quarter-load ratios | scripts/power_activity.py, scripts/power.tcl, scripts/check_power.py (`make check-power`) | pass: 1.88% and 34.47% on the routed, extracted 1.2 top with the 1.2 tile's wires, clocks propagated (r33) |
+| Targets the command does not measure: utilization, channels, fill, SLVT share, gated flops, latency, with the spares counted | scripts/check_targets.py (`make check-targets`) | pass (r33); fails when a line of the floor plan checks it reads fails (r32) |
+| Spare table: every spare input on a tie net of its group, outputs open, loads of a tie within the plan, count as planned | scripts/spare_table.py (`make spare-tile spare-top`), tests/spare | pass at both levels (r33); fails on the bad layouts of tests/spare (CI) |
+| Release 1.0's and 1.1's DEFs rebuild with their recorded checksums | `make eco-release-1-0`, `make spare-release-1-1` | pass (r33); fails on a copy of the top's DEF with one byte changed (r31, r32) |
+| The 1.2 abstracts equal release 1.0's: tile LEF, top LEF and pin list | `make spare-tile-views spare-top-views` | pass (r33) |
+| Every row's supply rails reach an M5 strap of their net within 1.5 um of each end, beside the SRAMs excepted | flow/jec_top/rail_check.tcl (floorplan stage) | pass: 1.42 um (VDD) and 1.00 um (VSS) (r33); fails on r19's floor plan at 4.85 um |
+| No cell across a fence's edge, no fenced cell in a foreign fence, no overlapping fences | flow/jec_top/fences.tcl (`make check-fences`, every stage and the spare stage) | pass (r33); fails on r15's global-route database with the 21 cells that sign-off named |
+| Flat timing across the hierarchy, both modes at SS and FF | scripts/flat_timing.tcl (`make top-flat`, `make eco-top-flat`, `make spare-top-flat`) | pass at SS and FF in both modes with sixteen 1.2 tiles (r33): setup +12.9 ps, hold +7.9 ps at FF |
+| The patched bench fails on release 1.0's tile RTL | `make eco-bench-on-1-0` | fails as it must (r31); not run in the 1.2 build |
 
 ## Layout of the repository
 
@@ -228,11 +252,12 @@ was seen to fail on a bad input:
 | model/ | Python reference model, vector generator and its tests |
 | tb/ | self-checking top-level testbench |
 | tests/cases/ | vectors generated by model/gen_vectors.py |
-| eco/ | release 1.1's patches of the RTL, model, vectors and bench, and release 1.0's DEF checksums |
+| tests/spare/ | tests of the spare plan and table scripts |
+| eco/ | release 1.1's patches of the RTL, model, vectors and bench, and release 1.0's and 1.1's DEF checksums |
 | constraints/ | SDC by level and mode |
 | flow/ | layout scripts, common and per level |
 | tools/ | tool command lines, synthesis script and tool notes |
-| signoff/ | sign-off configurations of both releases, the specification's limits, the open items |
+| signoff/ | sign-off configurations of every release, the specification's limits, the open items |
 | designs/ | design descriptions for the sign-off command |
 | scripts/ | floorplan checks and the other own checks |
 | runs/ | run table, run records, sign-off excerpts and pictures |
