@@ -233,6 +233,9 @@ Weaknesses of release 1.2
 * ``make signoff-1.0`` and ``make signoff-1.1`` were not run at the release
   commit. The 1.2 build rebuilt both releases' DEFs with their recorded
   checksums, but their sign-off configurations did not run there.
+* DRC samples the top's windows. The release run's draw and a second draw
+  (seed 1) on the 1.2 top's GDS are clean (r33), and their overlap was not
+  counted.
 * scripts/release_1_2.sh repeats the step runner of the earlier releases'
   scripts, which stay as they were.
 * Release 1.1's and 1.0's weaknesses below hold for 1.2 too, but for the

@@ -118,4 +118,8 @@ Not checked
   commit. The build rebuilt both releases' DEFs with their checksums.
 * ``make proof-survivor-4`` is not part of make signoff. Its results are
   in run r32's record.
-* DRC samples the top's windows. DRC_SECOND
+* DRC samples the top's windows, 183 of 912 in a draw. The release run's
+  draw on the 1.2 top's GDS was clean, and a second draw on the same build
+  (``--only drc --seed 1``) passed too: ``PASS  drc  3 of 3 items passed``,
+  with 175,470 markers in the 15 rules that stock blocks also break, not
+  judged. How many windows the two draws share was not counted.
