@@ -268,6 +268,7 @@ include scripts/checks.mk
 include tools/survivor_proof.mk
 include flow/jec_tile/spare.mk
 include flow/jec_top/spare.mk
+include flow/jec_top/release_1_3.mk
 
 # SIGN-OFF
 # Release 1.0: every level from a clean build to GDS, the sign-off command on

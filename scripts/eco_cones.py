@@ -7,6 +7,12 @@ import sys
 from netlist import read_netlist
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC)")
+STANDARD_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
+
+
+# A register's name without the suffix that synthesis gives its flop type
+def base_name(name):
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
 
 
 # CELL PINS
@@ -44,8 +50,14 @@ class Design:
                 if directions[cell].get(pin) == "OUTPUT":
                     self.drivers[self.module.net(net)] = (name, pin)
 
+    # Registers, clock gates and macros end a cone
     def is_stop(self, name):
-        return bool(SEQUENTIAL.match(self.module.instances[name][0]))
+        cell = self.module.instances[name][0]
+        return bool(SEQUENTIAL.match(cell)) or not STANDARD_CELL.search(cell)
+
+    def registers(self):
+        return {base_name(name): name for name, (cell, _) in self.module.instances.items()
+                if SEQUENTIAL.match(cell)}
 
     def inputs(self, name):
         cell, pins = self.module.instances[name]
@@ -107,6 +119,10 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--registers", nargs="+", required=True)
+    parser.add_argument("--new-registers", nargs="*", default=[])
+    parser.add_argument("--removed-registers", nargs="*", default=[])
+    parser.add_argument("--ports", nargs="*", default=[])
+    parser.add_argument("--anchors", action="store_true")
     parser.add_argument("--tcl", required=True)
     arguments = parser.parse_args()
 
@@ -118,24 +134,52 @@ def main():
     # CHANGED ROOTS
     # The registers whose next state the patch changes take the new netlist's
     # cone. Synthesis restructures much else, which the proof of the edited
-    # netlist covers, so other cones stay as they are.
+    # netlist covers, so other cones stay as they are. A register that the
+    # patch changes may come out of synthesis under another flop type, and is
+    # renamed to the new netlist's name.
     old_roots = old.roots()
     new_roots = new.roots()
+    old_registers = old.registers()
+    new_registers = new.registers()
     changed = []
-    for register in arguments.registers:
-        matches = [root for root in new_roots if root.split("/")[0] in (register, f"{register}$_DFF_P_")]
-        if not matches:
+    renamed = {}
+    added = {}
+    for register in arguments.registers + arguments.new_registers:
+        if register not in new_registers:
             print(f"FAIL no register {register} in {arguments.new}")
             return 1
-        for root in matches:
-            if root not in old_roots:
-                print(f"FAIL {root} is not in {arguments.old}")
+        name = new_registers[register]
+        if register in arguments.new_registers:
+            if register in old_registers:
+                print(f"FAIL new register {register} is in {arguments.old}")
                 return 1
-        changed.extend(sorted(matches))
+            added[name] = register
+        elif register not in old_registers:
+            print(f"FAIL {register} is not in {arguments.old}")
+            return 1
+        elif old_registers[register] != name:
+            renamed[old_registers[register]] = name
+        changed.extend(sorted(root for root in new_roots if root.split("/")[0] == name))
+    for port in arguments.ports:
+        root = f"port/{port}"
+        if root not in new_roots or root not in old_roots:
+            print(f"FAIL no output port {port} in both netlists")
+            return 1
+        changed.append(root)
+    for register in arguments.removed_registers:
+        if register not in old_registers or register in new_registers:
+            print(f"FAIL removed register {register} is not only in {arguments.old}")
+            return 1
     old_memo = {}
     new_memo = {}
+    old_names = {name: name for name in old_registers.values()}
+    old_names.update(renamed)
     for root in changed:
-        if old.signature(old_roots[root], old_memo) == new.signature(new_roots[root], new_memo):
+        name = root.split("/")[0]
+        if name in added:
+            continue
+        old_root = root if name == "port" else root.replace(name, next(old for old, new in old_names.items() if new == name), 1)
+        if old.signature(old_roots[old_root], old_memo) == new.signature(new_roots[root], new_memo):
             print(f"FAIL the cone of {root} is the same in both netlists")
             return 1
 
@@ -150,18 +194,57 @@ def main():
 
     # The cone's inputs are register outputs or ports, which keep their names
     # in the routed database. Its inner nets are new.
+    # New registers' outputs are new nets too. Any other register must keep
+    # its name, or be one that the patch renames.
+    for name in added:
+        for pin, net in new.module.instances[name][1].items():
+            if new.directions[new.module.instances[name][0]].get(pin) == "OUTPUT":
+                nets.setdefault(new.module.net(net), [])
+
     def source(net):
         if re.match(r"\d*'[bh]", net):
             raise ValueError(f"constant {net} in a changed cone")
-        if net in new.drivers and new.drivers[net][0] in cells:
+        if net in new.drivers and (new.drivers[net][0] in cells or new.drivers[net][0] in added):
             return ["new", f"eco_net_{sorted(nets).index(net)}"]
         if net in new.drivers:
             name, pin = new.drivers[net]
+            if name not in old.module.instances and name not in renamed.values():
+                raise ValueError(f"{name} drives a changed cone and is not in {arguments.old}")
             return ["pin", name, pin]
         return ["port", net]
 
+    # A new register takes the clock net of a register that the old netlist
+    # clocks alike, from the same module where there is one
+    def clock_sibling(name):
+        clock = new.module.net(new.module.instances[name][1]["CLK"])
+        module = name.rsplit(".", 1)[0]
+        siblings = sorted(other for other in new_registers.values()
+                          if other not in added and other in old.module.instances
+                          and SEQUENTIAL.match(new.module.instances[other][0]).group(1) in ("DFF", "SDF")
+                          and new.module.net(new.module.instances[other][1].get("CLK", "")) == clock)
+        if not siblings:
+            raise ValueError(f"no register of {arguments.old} is clocked as {name}")
+        same = [other for other in siblings if other.rsplit(".", 1)[0] == module]
+        return (same or siblings)[0]
+
     with open(arguments.tcl, "w") as tcl:
         tcl.write(f"# generated by scripts/eco_cones.py from {arguments.old} and {arguments.new}\n")
+        if renamed or added or arguments.removed_registers:
+            tcl.write("set eco_renames {\n")
+            for old_name, name in sorted(renamed.items()):
+                tcl.write(f"  {{{tcl_word(old_name)} {tcl_word(name)}}}\n")
+            tcl.write("}\n")
+            tcl.write("set eco_registers {\n")
+            for name in sorted(added):
+                cell, pins = new.module.instances[name]
+                outputs = [f"{pin} {tcl_word(' '.join(source(new.module.net(net))))}" for pin, net in sorted(pins.items())
+                           if new.directions[cell].get(pin) == "OUTPUT"]
+                tcl.write(f"  {{{tcl_word(name)} {cell} {tcl_word(clock_sibling(name))} {{{' '.join(outputs)}}}}}\n")
+            tcl.write("}\n")
+            tcl.write("set eco_removed {\n")
+            for register in sorted(arguments.removed_registers):
+                tcl.write(f"  {tcl_word(old_registers[register])}\n")
+            tcl.write("}\n")
         tcl.write("set eco_roots {\n")
         for root in changed:
             name, pin = root.rsplit("/", 1)
@@ -173,9 +256,28 @@ def main():
             connections = [f"{pin} {tcl_word(' '.join(source(new.module.net(net))))}" for pin, net in sorted(pins.items())]
             tcl.write(f"  {{eco_cell_{index} {cell} {{{' '.join(connections)}}}}}\n")
         tcl.write("}\n")
+        # Each new cell with the roots whose cones hold it, which place it
+        if arguments.anchors:
+            owners = {}
+            for root in changed:
+                root_cells = set()
+                new.cone(new_roots[root], root_cells)
+                for name in root_cells:
+                    owners.setdefault(name, []).append(root.rsplit("/", 1)[0] if not root.startswith("port/") else root)
+            tcl.write("set eco_anchors {\n")
+            for index, name in enumerate(sorted(cells)):
+                roots = " ".join(tcl_word(owner) for owner in sorted(set(owners[name])))
+                tcl.write(f"  {{eco_cell_{index} {{{roots}}}}}\n")
+            tcl.write("}\n")
 
     for root in changed:
         print(f"Changed: {root}")
+    for old_name, name in sorted(renamed.items()):
+        print(f"Renamed: {old_name} -> {name}")
+    for name in sorted(added):
+        print(f"Added: {name}")
+    for register in sorted(arguments.removed_registers):
+        print(f"Removed: {old_registers[register]}")
     print(f"Cones: {len(changed)} roots, {len(cells)} cells")
     return 0
 
