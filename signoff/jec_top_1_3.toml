@@ -17,8 +17,22 @@ start = "build/spare/jec_top/spare/spare.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the ECO stage replaces the cones of the changed registers with new cells, puts four new registers on spare flops, drops IN_USE's synchronizer and the dead logic"
 
-# The stage's own bounds, from the plan of the change (section ECO of release
-# 1.3): no start cell moved or resized.
+# The stage's own bounds (the plan, section Release 1.3 ECO). Added: the 225
+# cells of the new cones, the four new registers on spare flops and the
+# eight registers renamed to their new flop type, with up to 20 buffers of
+# the repair at placement. Removed: the old cones' dead cells (105 in the
+# first 1.3 run), the two flops of IN_USE's synchronizer and the twelve old
+# names. Rerouted: the 407 touched nets with the neighbours that the router
+# took up and routed again in the first 1.3 run (706 in all), and about 5%
+# over that count. No start cell is moved or resized.
+[[goal]]
+figure = "cells_added"
+max = 257
+
+[[goal]]
+figure = "cells_removed"
+max = 125
+
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -26,6 +40,10 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 740
 
 # The static drop is fed at the bumps only. Their feed points come from the
 # floorplan, and the committed copy must equal the built one.
@@ -109,9 +127,9 @@ reason = "the registered core reset, read by the fabric as STATUS.CORE_RESET and
 scheme = "qualified"
 from = ["u_ahb_slave.commit_buffer", "u_ahb_slave.commit_macro", "u_ahb_slave.commit_address",
         "u_ahb_slave.staging[*].lanes[*].lane_word", "u_ahb_slave.commit_switch", "u_ahb_slave.switch_ensemble"]
-to = ["u_tree_ram.*", "u_rotation.write_strobe", "u_rotation.commit_acknowledge", "u_rotation.in_use"]
+to = ["u_tree_ram.*", "u_rotation.write_strobe", "u_rotation.in_use"]
 gated_by = ["u_rotation.u_sync_request.stage2"]
-reason = "the payload of a commit or switch (buffer, macro, address, data, the switch flag and its ensemble) is held from the request's rise until the synchronized acknowledge has fallen, and is read only in the cycle that the synchronized request opens: the SRAMs in the write strobe that it starts, the strobe, acknowledge and IN_USE at the edge that takes it"
+reason = "the payload of a commit or switch (buffer, macro, address, data, the switch flag and its ensemble) is held from the request's rise until the synchronized acknowledge has fallen, and is read only in the cycle that the synchronized request opens: the SRAMs in the write strobe that it starts, the strobe and IN_USE at the edge that takes it"
 
 # CONSTANT AND UNREAD PORTS
 # No register has a bit set in these places, and unused register bits read 0.

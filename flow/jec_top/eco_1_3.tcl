@@ -77,9 +77,15 @@ set touched [dict create]
 set dead_nets {}
 
 # RENAMED REGISTERS
+# The database keeps a bus index in an instance name escaped, as the DEF
+# and SPEF writers expect.
+proc database_name {name} {
+  string map [list "\[" "\\\[" "\]" "\\\]"] $name
+}
+
 foreach pair $eco_renames {
   lassign $pair old_name name
-  [find_inst $block $old_name] rename $name
+  [find_inst $block $old_name] rename [database_name $name]
 }
 
 # REMOVED REGISTERS
@@ -168,10 +174,10 @@ foreach register $eco_registers {
       $net setDoNotTouch 0
       $iterm disconnect
     }
-    $inst rename $name
+    $inst rename [database_name $name]
     lappend spare_registers $inst
   } else {
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master [database_name $name]]
     lassign [$sibling getLocation] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED

@@ -20,6 +20,16 @@ release-synth: $(RELEASE_TOP_NETLIST)
 release-top: $(RELEASE_TOP_DB)
 release-top-gds: $(RELEASE_TOP_DIR)/gds/jec_top.gds
 
+# RELEASE 1.2
+# The databases that the ECO starts from must be release 1.2's, which shows
+# that release 1.2 still rebuilds. The checksums are those of run r33.
+.PHONY: release-1-2-checksums
+release-1-2-checksums: $(RELEASE_DIR)/release_1_2/checked
+$(RELEASE_DIR)/release_1_2/checked: eco/release_1_2.sha256 $(SPARE_TILE_DIR)/spare/spare.def $(SPARE_TOP_DIR)/spare/spare.def
+	mkdir -p $(@D)
+	sha256sum -c eco/release_1_2.sha256 | tee $@.new
+	mv $@.new $@
+
 # Patched sources: release 1.1's copy with the 1.3 patches on top
 $(RELEASE_DIR)/source.inputs: $(ECO_SOURCE)/patched $(RELEASE_PATCHES) $(shell find $(ECO_COPIED) -type f)
 $(RELEASE_SOURCE)/patched: $(RELEASE_DIR)/source.inputs
@@ -67,14 +77,15 @@ $(RELEASE_TOP_DIR)/cones/cones.tcl: $(RELEASE_TOP_DIR)/cones.inputs
 RELEASE_SPARE_REACH_UM := 30
 RELEASE_HOLD_MARGIN_PS := 5
 $(RELEASE_TOP_DIR)/eco.inputs: $(SPARE_TOP_DB) $(SPARE_TOP_DIR)/spare/spare.spef $(RELEASE_TOP_DIR)/cones/cones.tcl \
-  $(SPARE_TILE_VIEWS) $(TOP_SETUP) flow/common/corners.tcl $(TOP_FLOW)/eco.tcl tools/routing.tcl $(TOP_FLOW)/clock.tcl \
-  $(TOP_FLOW)/fences.tcl flow/common/layers.tcl flow/common/report.tcl constraints/jec_top.sdc $(TOP_FLOW)/release_1_3.mk
+  $(SPARE_TILE_VIEWS) $(TOP_SETUP) flow/common/corners.tcl $(TOP_FLOW)/eco_1_3.tcl tools/routing.tcl $(TOP_FLOW)/clock.tcl \
+  $(TOP_FLOW)/fences.tcl flow/common/layers.tcl flow/common/report.tcl constraints/jec_top.sdc $(TOP_FLOW)/release_1_3.mk \
+  $(RELEASE_DIR)/release_1_2/checked
 $(RELEASE_TOP_DB): private TOOL_THREADS := 8
 $(RELEASE_TOP_DB): $(RELEASE_TOP_DIR)/eco.inputs
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(SPARE_TOP_LAYOUT) OUT_DIR=$(@D) START_DB=$(SPARE_TOP_DB) START_SPEF=$(SPARE_TOP_DIR)/spare/spare.spef \
 	  CONES=$(RELEASE_TOP_DIR)/cones/cones.tcl SPARE_REACH_UM=$(RELEASE_SPARE_REACH_UM) HOLD_MARGIN_PS=$(RELEASE_HOLD_MARGIN_PS) \
-	  $(call LAYOUT,$(TOP_FLOW)/eco.tcl,$(@D)/eco.log) || (tail -20 $(@D)/eco.log; false)
+	  $(call LAYOUT,$(TOP_FLOW)/eco_1_3.tcl,$(@D)/eco.log) || (tail -20 $(@D)/eco.log; false)
 	grep -E '^(Eco|Repair|Route|Fence):' $(@D)/eco.log
 	sed -n '/^Core:/,/^Worst hold/p' $(@D)/placed.rpt
 $(RELEASE_TOP_DIR)/eco/eco.def $(RELEASE_TOP_DIR)/eco/eco.v $(RELEASE_TOP_DIR)/eco/eco.spef: $(RELEASE_TOP_DB)
