@@ -251,10 +251,12 @@ hclk   2.5 ns (400 MHz)             the AHB-Lite slave, its staging buffers and
                                     their synchronizers
 ====== ============================ ==============================================
 
-The two clocks are asynchronous. Every crossing is inside the block, through
-two-flop synchronizers or the commit handshake, so the chip needs no relation
-between them. Both clocks must run while their resets are low, because the
-resets are synchronous.
+The two clocks are asynchronous, and every crossing is inside the block,
+through two-flop synchronizers or the commit handshake. The block keeps every
+promise of the Ruapehu-JEC interface note while the clk period is at most
+half the hclk period, and the rated 0.941 and 2.5 ns give 0.376. The
+Ruapehu-JEC plan, section Clock range, derives the bound. Both clocks must
+run while their resets are low, because the resets are synchronous.
 
 The insertion delays below are mean clock arrivals on the routed,
 extracted top of run r29, derates included. The port registers' means come
@@ -297,8 +299,8 @@ At power-up the sequence is:
 
 1. Start clk and hclk.
 2. Hold rst_n and hresetn low together for at least 8 hclk cycles (20 ns,
-   which also covers the 4 clk cycles of rst_n). CTRL.ACTIVE clears to 0 and
-   the core takes ensemble 0.
+   which within the clock range also covers the 4 clk cycles of rst_n).
+   CTRL.ACTIVE clears to 0 and the core takes ensemble 0.
 3. Release each reset on an edge of its own clock, in either order.
 4. Load an ensemble and switch to it (see Ensemble load and switch) before
    relying on any result. The SRAMs are not cleared by a reset, and after
@@ -311,13 +313,15 @@ section Reset of one domain alone, gives the full rules, and in short:
 * A core reset (rst_n low) clears every candidate in flight and the result
   path, so no result leaves for a candidate accepted before it. The core
   keeps its ensemble, the SRAM contents are kept, and the AHB-Lite slave
-  goes on serving. STATUS.CORE_RESET reads 1, and commits stay pending until
-  the core is out of reset and idle.
+  goes on serving. STATUS.CORE_RESET reads 1, commits stay pending until the
+  core is out of reset and idle, and a write that had begun is completed.
 * A fabric reset (hresetn low) clears ERROR, the staging buffers and any
-  commit the core has not yet written. CTRL.ACTIVE reloads from the core's
-  ensemble in use, so the core is never switched to an ensemble that may not
-  be loaded. The core goes on calibrating. The host should read CTRL after a
-  fabric reset, because a switch still pending may land either way.
+  commit not yet handed to the core, and a commit or switch already handed
+  completes. CTRL.ACTIVE loads the ensemble of the last switch sent to the
+  core, so the core is never switched to an ensemble that may not be loaded,
+  and the host reads CTRL after the reset to learn which one it is. The core
+  goes on calibrating. A fabric reset while CORE_RESET reads 1 is a reset of
+  both domains and returns the core to ensemble 0.
 
 Port timing
 -----------
@@ -406,17 +410,19 @@ follows:
 1. For each tree t from 0 to 23 and each word, write its eight lanes, the
    lane with l mod 8 = 7 last. That write commits the word to word l / 8 of
    tree t of the standby ensemble. Two staging buffers alternate, so a host
-   writing back to back is not refused while the core is idle.
-2. Wait until STATUS.COMMIT_PENDING reads 0. The core writes a committed word
-   only in an idle cycle, so a load takes longer under traffic.
+   writing back to back is not refused while the core is idle (the interface
+   note gives the one exception).
+2. Wait until STATUS.COMMIT_PENDING reads 0. The core writes a committed
+   word, and takes a new ACTIVE, only in an idle cycle. Sixteen candidates in
+   every crossing leave none, so a load or a switch then waits for a gap in
+   the candidates.
 3. Write the standby ensemble's index to CTRL.ACTIVE.
 4. Wait until STATUS.SWAP_PENDING reads 0. Every candidate accepted after
    that uses the new ensemble, and each candidate uses one ensemble for all
    its trees.
 
 The core is idle when no accepted candidate still needs a tree read. BUSY
-falls at most 31 cycles after the last accepted candidate, and the core takes
-a new ACTIVE value or a committed word only then.
+falls at most 31 cycles after the last accepted candidate.
 
 A refused write gets the two-cycle ERROR response (HRESP high with HREADYOUT
 low, then both high), changes nothing and sets ERROR.REFUSED_WRITE. Reads

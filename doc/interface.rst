@@ -21,6 +21,10 @@ rst_n      in    core reset, active low, synchronous to clk
 hresetn    in    fabric reset, active low, synchronous to hclk
 ========== ===== ===================================================
 
+The cycle figures of this note and the promises of the staging buffers hold
+while the clk period is at most half the hclk period (Ruapehu-JEC integration
+notes, section Clocks).
+
 Both resets are sampled as ordinary synchronous inputs on their own clock.
 rst_n must stay low for at least 4 clk cycles and hresetn for at least 1 hclk
 cycle. At power-up both must be low together for at least 8 hclk cycles, so
@@ -158,12 +162,14 @@ Everything else in 0x0000 to 0xFFFF is unmapped.
 ============ ==== =================== ==========================================
 Register     Bit  Name                Description
 ============ ==== =================== ==========================================
-CTRL         0    ACTIVE              ensemble the core is to use, reset to
-                                      IN_USE, or 0 with the core in reset
-STATUS       0    IN_USE              ensemble in use by the core
-STATUS       1    SWAP_PENDING        ACTIVE differs from IN_USE
+CTRL         0    ACTIVE              ensemble the core is to use, reset as
+                                      given under Reset of one domain alone
+STATUS       0    IN_USE              ensemble of the last switch that the
+                                      core has acknowledged
+STATUS       1    SWAP_PENDING        the core has not yet taken ACTIVE
 STATUS       2    COMMIT_PENDING      a committed word is not yet written
-STATUS       3    BUSY                the core is not idle
+STATUS       3    BUSY                the core is not idle, 0 while the core
+                                      is in reset
 STATUS       4    CORE_RESET          the core is in reset
 ERROR        0    EXTRA_CANDIDATE     a candidate came in slot 16 or later
 ERROR        1    EARLY_MARK          a mark came under 24 cycles after the last
@@ -171,8 +177,8 @@ ERROR        2    NO_MARK             a candidate came before any mark
 ERROR        3    REFUSED_WRITE       a write got an ERROR response
 ============ ==== =================== ==========================================
 
-IN_USE, BUSY and CORE_RESET are synchronized from the core and lag it by up to
-four hclk cycles. The core-side ERROR flags reach the register within eight hclk
+BUSY and CORE_RESET are synchronized from the core and lag it by up to four
+hclk cycles, and IN_USE lags the core's switch by as much. The core-side ERROR flags reach the register within eight hclk
 cycles of their event. Writing 1 to an ERROR bit clears it, and an event in the
 same cycle wins.
 
@@ -198,22 +204,28 @@ Bits 496 to 511 are stored and never read.
   target is then word l / 8 of tree t of the standby ensemble, fixed by that
   write. Otherwise the lane-7 write gets ERROR, is dropped and commits
   nothing, so a word is never stored with lanes that were refused.
-* Two staging buffers alternate, starting with buffer 0 after a fabric reset.
-  A tree-window write that finds the next buffer still pending (both buffers
-  full) gets ERROR and is dropped. While the core is idle, a host writing lanes
-  back to back is never refused.
+* Two staging buffers alternate. After a fabric reset the first lane goes to
+  buffer 0, or to buffer 1 while a commit of buffer 0 that the core took before
+  the reset is still pending. A tree-window write that finds the next buffer
+  still pending (both buffers full) gets ERROR and is dropped. While the core
+  is idle, a host writing lanes back to back is not refused, unless a
+  synchronizer of the handshake resolves a change one cycle late, which can
+  refuse the first lane of a word.
 * A commit is pending from its lane-7 write until the core has written the word
   and the handshake has returned to rest. The core writes only in idle cycles,
-  in commit order.
+  in commit order, and a commit sealed after a change of ACTIVE only once the
+  core has taken the new ensemble.
 * Reads of the tree window return 0 with OKAY. Trees 24 to 31 and lanes past
   the last of the depth are unmapped.
 
 Ensemble switch
 ---------------
 
-The core keeps the ensemble in use (STATUS.IN_USE). In each idle cycle it takes
-the synchronized CTRL.ACTIVE, and a commit in the same cycle lands after that
-change. The core is idle when no accepted candidate still needs a tree read,
+The core keeps the ensemble in use. A CTRL write that changes ACTIVE is sent
+to the core as a switch over the commit handshake, ahead of every commit
+sealed after it, and the core takes it in an idle cycle. If ACTIVE changes
+again before the core has taken a switch, the core takes that switch and
+then the new value. The core is idle when no accepted candidate still needs a tree read,
 which is also when the tree rotation is stopped. A candidate's result may still
 be in the pipeline then. BUSY rises at the edge that accepts a candidate and
 falls at most 31 cycles after the last accepted candidate, once its last tree
@@ -225,12 +237,16 @@ has been read.
   calibrated with the new one.
 * A write to CTRL that changes ACTIVE while STATUS.COMMIT_PENDING is set gets
   ERROR and leaves ACTIVE as it was. Writing the same value is always OKAY.
-  Because the outcome depends on HWDATA, a CTRL write that finds a commit
-  pending takes one wait state (HREADYOUT low) before its OKAY or ERROR. Every
-  other OKAY response takes none.
-* Once STATUS.IN_USE shows the new ensemble, every later candidate uses it.
-  Candidates accepted between the CTRL write and that point may use either
-  ensemble (the order is free), and each uses one ensemble for all its trees.
+  A CTRL write whose address phase finds a commit pending, counting a lane-7
+  write in its data phase, takes one wait state (HREADYOUT low). It gets ERROR
+  only if it changes ACTIVE and the commit is still pending at the end of that
+  wait state. Every other OKAY response takes none.
+* SWAP_PENDING reads 1 from the end of a CTRL write that changes ACTIVE until
+  the core has taken the switch. Once a STATUS read shows SWAP_PENDING = 0,
+  every candidate accepted after it uses the ensemble that IN_USE shows, which
+  is ACTIVE. Candidates accepted between the CTRL write and that read may use
+  either ensemble (the order is free), and each uses one ensemble for all its
+  trees.
 
 The usual sequence is: write the eight lanes of each word of each tree, wait for
 COMMIT_PENDING to clear, write CTRL.ACTIVE, and wait for SWAP_PENDING to clear.
@@ -241,9 +257,10 @@ Where requests meet
 ============================================ ====================================
 Case                                         Outcome
 ============================================ ====================================
-candidate, commit and ACTIVE change at one   the core takes the new ensemble,
-idle edge                                    writes the commit into the other one,
-                                             and the candidate uses the new one
+candidate and a switch at one idle edge      the core takes the new ensemble, and
+                                             the candidate uses it
+ACTIVE change, then lane-7 writes            the commits wait until the core has
+                                             taken the new ensemble
 commit arrives while busy                    waits for the first idle cycle
 ACTIVE change while busy                     applied at the first idle cycle
 ACTIVE change while a commit is pending      ERROR, ACTIVE unchanged
@@ -272,29 +289,37 @@ A core reset (rst_n low, hresetn high):
   the result path. No result leaves for a candidate accepted before the reset,
   and res_valid is low from the first edge that samples rst_n low until the
   result of a candidate accepted after the reset.
-* loads the synchronized CTRL.ACTIVE into IN_USE, so the ensemble in use is
-  kept.
+* loads the ensemble of the last switch sent to the core into its ensemble in
+  use, so the ensemble in use is kept.
 * leaves the fabric domain working. AHB accesses are served, CORE_RESET reads
-  1, and commits stay pending until the core is out of reset and idle. A commit
-  whose handshake the reset interrupted can be written twice with the same data.
+  1, and commits and switches stay pending until the core is out of reset and
+  idle. A commit write that the core had begun is completed, so a commit can
+  be written twice with the same data, and never from a request that the
+  fabric has lowered.
+* clears a core event that the fabric has not yet seen, so an event less than
+  one hclk cycle before the first edge that samples rst_n low may not reach
+  ERROR.
 * leaves the SRAM contents unchanged.
 
 A fabric reset (hresetn low, rst_n high):
 
-* loads CTRL.ACTIVE from the synchronized IN_USE, so the core keeps the
-  ensemble it is using, and clears it to 0 only while CORE_RESET shows the
-  core in reset too. A fabric reset alone therefore never switches the core to
-  an ensemble that may not have been loaded. IN_USE and CORE_RESET lag the core
-  by up to four hclk cycles, so where a switch is still pending or the core's
-  reset changes within that time, CTRL.ACTIVE may take either value, and the
-  host reads CTRL after the reset.
-* clears ERROR, the staging-buffer state and the request side of the commit
-  handshake. A commit that the core has not yet written is dropped. A commit
-  already written stays written. Staging data has no reset and is held while
-  the core may still read it, so no word is written torn.
+* loads CTRL.ACTIVE with the ensemble of the last switch sent to the core,
+  which the core uses or is about to use. A fabric reset alone therefore never
+  switches the core to an ensemble that may not have been loaded, and every
+  candidate after it uses a whole ensemble.
+* is taken as a reset of both domains if CORE_RESET reads 1 at it (CORE_RESET
+  lags rst_n by up to four hclk cycles). ACTIVE and IN_USE then clear to 0,
+  and the core is switched to ensemble 0 once it is out of reset and idle.
+  SWAP_PENDING reads 1 until then.
+* clears ERROR and the staging-buffer state. A switch or commit already
+  handed to the core completes, and SWAP_PENDING or COMMIT_PENDING reads 1
+  until it has. A commit not yet handed to the core is dropped. Tree writes
+  are accepted from the first transfer after the reset. Within the clock
+  range of the integration notes the core has finished any write from the
+  staging buffers by then, so no word is written torn.
 * leaves the core working. Candidates are calibrated as before.
-* a core event in the last few cycles before the reset can show in ERROR after
-  it.
+* may or may not show in ERROR after the release a core event while hresetn
+  is low, or in the eight hclk cycles before.
 
 Scan
 ----

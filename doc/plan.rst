@@ -283,24 +283,46 @@ Ensemble load and control
 -------------------------
 
 The AHB-Lite slave on hclk holds CTRL, STATUS, ERROR and two 256-bit staging
-buffers. A commit crosses to the core over one request and acknowledge
-channel. The request carries the buffer index, the macro index and the address,
-and those and the buffer's data are held stable from the request's rise until
-the synchronized acknowledge has fallen. A new request is raised only when the
-request and the synchronized acknowledge are both low, so a stale
-acknowledge can never complete the next commit. The round trip is six to seven
-hclk cycles, against eight for the eight lane writes of the next word, so a
-host that writes back to back is not refused while the core is idle.
+buffers. Commits and ensemble switches cross to the core one at a time over
+one request and acknowledge channel. A commit's request carries the buffer
+index, the macro index and the address, and a switch's request a flag that
+marks it as a switch and the ensemble to take. The payload and the buffer's
+data are held stable from the request's rise until the synchronized
+acknowledge has fallen. A new request is raised only when the request and
+the synchronized acknowledge are both low, so a stale acknowledge can never
+complete the next request. The round trip is six to seven hclk cycles at the
+rated clocks, against eight for the eight lane writes of the next word, so a
+host that writes back to back is not refused while the core is idle (see
+Clock range).
 
-The core serves a request in an idle cycle: it writes the word, raises the
-acknowledge, and lowers it once the request has fallen. In each idle cycle it
-also takes the synchronized CTRL.ACTIVE as its ensemble in use, ahead of any
-write in that cycle. During its own reset it loads the synchronized ACTIVE, so
-a core reset alone keeps the ensemble in use. In the same way, during a
-fabric reset CTRL.ACTIVE loads the synchronized IN_USE, and clears to 0 only
-while the synchronized CORE_RESET shows the core in reset too. A fabric reset
-alone then leaves the core on the ensemble it was using, which may be the only
-one loaded.
+The core serves a request only in an idle cycle out of reset. For a commit it
+raises the write strobe and the acknowledge, and the word is written at the
+next edge. For a switch it takes the ensemble as its ensemble in use and
+raises the acknowledge. It lowers the acknowledge once the request has
+fallen. The acknowledge has no reset, so a core reset cannot lower it under a
+raised request and start a second write while the fabric changes the
+payload, and a write whose strobe has risen completes through the reset.
+During its own reset the core loads the synchronized ensemble of the last
+switch sent, which is the one the fabric holds for it.
+
+The slave sends a switch whenever CTRL.ACTIVE differs from IN_USE and the
+channel is at rest. Commits wait while a switch is needed, so every commit
+sealed after a CTRL write goes after that write's switch, into what is then
+the standby ensemble. IN_USE is the ensemble of the last switch that the core
+acknowledged, so it never shows an ensemble that the core has not taken.
+The exception is a reset of both domains, after which it reads 0 until the
+core has taken ensemble 0. SWAP_PENDING reads 1 while a switch is needed or its request is
+up.
+
+A fabric reset alone raises no new request, but lets one that the core may
+already be serving run to rest. The buffer of a commit in it stays pending,
+and lane writes go to the other buffer. CTRL.ACTIVE loads the ensemble of the
+last switch sent, which the core uses or is about to use. A fabric reset
+while the synchronized CORE_RESET reads 1 is a reset of both domains. It
+clears the channel, ACTIVE and IN_USE, and marks a switch to ensemble 0 as
+needed, which the core takes once it is out of reset and idle. Both sides
+then agree on ensemble 0 even where the two resets overlapped by less than
+the synchronizers' lag.
 
 The slave keeps an accepted-lane mask and the word address ({macro, tree})
 of the buffer being filled. An accepted lane of the same word sets its bit,
@@ -312,7 +334,7 @@ lane 7 commits.
 
 Core events (extra candidate, early mark, candidate before any mark) set a flag
 in the core that is held until the fabric side has acknowledged it through a
-synchronizer, so no event is lost to a short pulse.
+synchronizer or the core is reset, so no event is lost to a short pulse.
 
 Clocks and resets
 -----------------
@@ -321,6 +343,38 @@ clk drives the tiles, the SRAMs and every core unit. hclk drives only the AHB
 slave, the staging buffers and their synchronizers. The two are asynchronous.
 Crossings use jec_sync_bit (two flops, no reset) and the commit channel, whose
 data is qualified by the synchronized request.
+
+Clock range
+~~~~~~~~~~~
+
+The crossings tie the clocks together only through cycle counts on both
+sides. We count a two-flop synchronizer as passing a change by the second
+edge of its receiving clock, and allow one edge more on one synchronizer of
+each path for a change that meets a sampling edge. With the clk period
+T\ :sub:`clk` at most half the hclk period T\ :sub:`hclk` (0.376 at the rated
+clocks), the interface note's figures hold:
+
+* The commit round trip, from the request's rise to the release of its
+  buffer, takes two synchronizer passes on each side, the core's
+  acknowledge register on each leg and two fabric registers. The core's part
+  of a leg is three clk cycles, so the trip ends by hclk edge
+  2 floor(3 T\ :sub:`clk` / T\ :sub:`hclk`) + 6, which is 8 for a ratio
+  below 2/3. The next word's eight lane writes end at edge 8, so its first
+  lane finds the buffer free. A late synchronizer adds an edge, and can refuse
+  that lane.
+* A core event that waits behind the acknowledge of the one before reaches
+  ERROR within 5 hclk + 3 clk cycles, and 6 hclk + 3 clk with a late
+  synchronizer, which is 7.5 hclk cycles at a ratio of 0.5.
+* BUSY and CORE_RESET take one clk register and a synchronizer, at most
+  3 hclk + 1 clk cycles, and IN_USE the acknowledge's synchronizer and one
+  register, at most 4 hclk cycles.
+* At a reset of both domains the core may still serve the cleared request
+  for up to four clk cycles, while the first lane write after the release
+  lands two hclk cycles after the reset's first edge, so no word is written
+  torn.
+* At power-up the core loads ensemble 0 within 4 hclk + 5 clk cycles of the
+  start of the reset, 6.5 hclk cycles at a ratio of 0.5, and 8 hclk cycles also
+  cover the 4 clk cycles that rst_n needs.
 
 Both resets are synchronous in every flop that has one, and each is released
 on its own clock's edge. Control flops (valids, counters, state, registers
@@ -755,6 +809,47 @@ database, so that no repair uses or removes them. The mark is not in the
 DEF, so the names carry them: spare cells are spare_gNN_FUNCTION_K and tie
 cells sparetie_gNN_K, whose nets end in _low. make writes each level's spare
 table (build/spare/LEVEL/spares.csv) from its 1.2 DEF.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 changes the slave, the rotation and the core status unit as
+section Ensemble load and control describes, and only the top's layout. The
+change is made on release 1.2's routed top by flow/jec_top/eco_1_3.tcl. The tile
+is release 1.2's.
+
+The patched top is synthesized with release 1.0's script, constraints and
+tile view, and scripts/eco_cones.py compares it with release 1.0's netlist.
+It takes the cones of the 29 registers and 2 output ports whose next state
+the patch changes, listed in flow/jec_top/release_1_3.mk, with the 4 new
+registers, and fails if a listed cone came out the same, if a register is
+missing from either netlist, or if a cone reads a cell that the routed top
+does not have. Synthesis gives eight of the changed registers another flop
+type, since their reset became a plain enable, so they are renamed to the new
+netlist's names. The cones hold 225 cells.
+
+The four new registers (the switch flag, the switch's ensemble, IN_USE and
+the check after a reset of both domains) take spare SDFHx1 flops of groups
+g12 and g25, 12.8 to 26.2 um (x plus y) from the slave's CTRL register, whose clock leaf
+and scan enable they join. Each enters the fabric chain just ahead of that
+register. The two flops of IN_USE's old synchronizer are removed and the
+chain closes over them, so chain 23 grows by two flops. The spare gates are
+not used, because the synthesized cones are mostly cells that the spare mix
+does not hold (AO32, OA332, AND4 and the like), and a remapping onto the
+mix would spread each cone over several groups.
+
+A new cell starts at the mean place of the roots whose cones hold it, and
+reads each signal of the routed top from its buffered copy whose driver is
+nearest that place, because the synthesized netlist has none of the
+layout's buffer trees. The legalizer places the new cells with every start
+cell locked. Slew, load and setup are then repaired on estimated wires with
+every start cell untouchable, which adds 5 buffers. Without that, the cone
+of the rotation's IN_USE ran over 130 um of unbuffered wire and missed the
+941 ps crossing bound by 667 ps. The touched nets lose their wires and are
+routed again, and repair on extracted wires runs only where a slack got worse
+than at the start and below zero, which it did not. The sign-off
+configuration bounds the cells added, removed, moved and resized and the
+nets routed again from these counts.
 
 Power
 -----
