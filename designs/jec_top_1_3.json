@@ -68,7 +68,7 @@
       "+test=spacing",
       "+test=single +overflow",
       "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=fabric_reset +races",
       "+test=load_switch",
       "+test=bus_errors",
       "+test=random +seed=1",

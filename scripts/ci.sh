@@ -46,6 +46,12 @@ step patched-sources make eco-source
 step patched-model python3 -m pytest -q build/eco/source/model
 step tile-function-1.1 signoff_step tile-function-1.1 signoff/jec_tile_1_1.toml --only lock,design,bench
 
+# RELEASE 1.3
+# The copy with the top's patch, and the 1.3 top's function from the patched
+# RTL and bench
+step patched-sources-1.3 make release-source
+step top-function-1.3 signoff_step top-function-1.3 signoff/jec_top_1_3.toml --only lock,design,bench
+
 # THE TILE'S GATED CLOCKS AND EQUIVALENT CONTROL VARIANTS
 step tile-gating make check-gating
 step tile-survivors make check-survivors

@@ -34,6 +34,7 @@ done
 step flat-timing-1.3 make release-top-flat
 step tile-equivalence-1.2 make spare-tile-equiv
 step own-checks-1.3 make release-checks
+step sram-writes-1.3 make release-commit-write release-commit-write-on-1-2
 
 echo "failed: ${failures[*]:-none}"
 [ ${#failures[@]} -eq 0 ]

@@ -156,6 +156,17 @@ reason = "NONSEQ and SEQ transfers are served alike, so only HTRANS[1] is read"
 top = "jec_gate_reset_tb"
 files = ["models/fakeram7_64x256.sv", "tests/jec_gate_reset_tb.sv"]
 
+# SRAM WRITES ACROSS A CORE RESET
+# A commit write whose handshake a core reset meets shows at no port in a
+# simulation without delays. This bench watches the SRAMs' pins at every write
+# edge instead, which also works on a flattened netlist. Its check of the
+# fabric's request reads the RTL's hierarchy and is left out here; make
+# release-commit-write runs it on the RTL.
+[[extra_bench]]
+top = "jec_commit_write_tb"
+files = ["models/fakeram7_64x256.sv", "build/release_1_3/source/tests/jec_commit_write_tb.sv"]
+defines = ["JEC_NETLIST"]
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"

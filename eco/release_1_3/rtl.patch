@@ -1,6 +1,6 @@
 diff -ru a/rtl/jec_ahb_slave.sv b/rtl/jec_ahb_slave.sv
---- a/rtl/jec_ahb_slave.sv	2026-12-21 23:52:34.315003961 +0000
-+++ b/rtl/jec_ahb_slave.sv	2026-12-21 23:52:34.318765445 +0000
+--- a/rtl/jec_ahb_slave.sv	2026-12-22 00:45:18.017663705 +0000
++++ b/rtl/jec_ahb_slave.sv	2026-12-22 00:45:18.021957346 +0000
 @@ -16,12 +16,12 @@
    output logic                 ahb_hresp,
    output logic [31:0]          ahb_hrdata,
@@ -27,7 +27,7 @@ diff -ru a/rtl/jec_ahb_slave.sv b/rtl/jec_ahb_slave.sv
    logic [3:0] error;
    logic [1:0] full;
    logic       write_buffer;
-@@ -65,6 +68,14 @@
+@@ -65,6 +68,15 @@
    logic       release_done;
    logic [1:0] buffer_free;
    logic       commit_pending;
@@ -39,10 +39,11 @@ diff -ru a/rtl/jec_ahb_slave.sv b/rtl/jec_ahb_slave.sv
 +  logic       switch_start;
 +  logic       both_reset;
 +  logic       commit_kept;        // a commit handed to the core outlasts this fabric reset
++  logic [2:0] quiet;              // edges left before a request after a reset of both domains
    logic       hold_refused;
    logic       channel_rest;
    logic       next_serve_buffer;
-@@ -94,9 +105,14 @@
+@@ -94,9 +106,14 @@
    assign seal_done = lane_done && data_lane[2:0] == 3'd7;
    assign next_write_buffer = seal_done ? !write_buffer : write_buffer;
    assign release_done = releasing && !acknowledge_sync;
@@ -59,7 +60,7 @@ diff -ru a/rtl/jec_ahb_slave.sv b/rtl/jec_ahb_slave.sv
    assign seal_target = {data_lane[4:3], !active, data_tree};
  
    // WORD MASK
-@@ -191,7 +207,7 @@
+@@ -191,7 +208,7 @@
      ahb_hrdata = '0;
      if (read_select[0]) ahb_hrdata = ID_VALUE;
      if (read_select[1]) ahb_hrdata = {31'd0, active};
@@ -68,7 +69,7 @@ diff -ru a/rtl/jec_ahb_slave.sv b/rtl/jec_ahb_slave.sv
      if (read_select[3]) ahb_hrdata = {28'd0, error};
    end
  
-@@ -199,11 +215,13 @@
+@@ -199,11 +216,13 @@
    assign error_clear = data_error_write && ahb_hready ? ahb_hwdata[3:0] : 4'd0;
    assign refused_write = (transfer && ahb_hwrite && refused) || hold_refused;
  
@@ -85,7 +86,7 @@ diff -ru a/rtl/jec_ahb_slave.sv b/rtl/jec_ahb_slave.sv
        error <= '0;
      end else begin
        if (data_ctrl_write && ahb_hready) begin
-@@ -215,8 +233,8 @@
+@@ -215,8 +234,8 @@
    end
  
    // STAGING BUFFERS
@@ -96,7 +97,7 @@ diff -ru a/rtl/jec_ahb_slave.sv b/rtl/jec_ahb_slave.sv
    for (genvar buffer = 0; buffer < 2; buffer++) begin : staging
      for (genvar lane = 0; lane < 8; lane++) begin : lanes
        logic        lane_clk;
-@@ -248,32 +266,46 @@
+@@ -248,32 +267,57 @@
      end
    end
  
@@ -109,18 +110,29 @@ diff -ru a/rtl/jec_ahb_slave.sv b/rtl/jec_ahb_slave.sv
    assign channel_rest = (!commit_request && !releasing && !acknowledge_sync) || release_done;
 -  assign next_serve_buffer = release_done ? !serve_buffer : serve_buffer;
 -  assign request_start = channel_rest && (full[next_serve_buffer] || (seal_done && write_buffer == next_serve_buffer));
-+  assign switch_start = hresetn && channel_rest && switch_needed;
++  assign switch_start = hresetn && quiet == '0 && channel_rest && switch_needed;
 +  assign next_serve_buffer = commit_release ? !serve_buffer : serve_buffer;
-+  assign request_start = hresetn && channel_rest && !switch_needed &&
++  assign request_start = hresetn && quiet == '0 && channel_rest && !switch_needed &&
 +                         (full[next_serve_buffer] || (seal_done && write_buffer == next_serve_buffer));
 +
 +  // A fabric reset alone lets a request that the core may already be serving
 +  // run to rest, and keeps the buffer of a commit in it. Only a reset of both
-+  // domains clears the handshake.
++  // domains clears the handshake. CORE_RESET lags rst_n, so the core may still
++  // take the cleared request, and no request rises until the acknowledge that
++  // it may raise has shown: 3 clk and 3 hclk edges, under 5 hclk cycles in the
++  // clock range.
 +  assign commit_kept = commit_flight && !commit_release;
  
    always_ff @(posedge hclk) begin
 -    if (!hresetn) begin
++    if (both_reset) begin
++      quiet <= 3'd5;
++    end else if (quiet != '0) begin
++      quiet <= quiet - 3'd1;
++    end
++  end
++
++  always_ff @(posedge hclk) begin
 +    if (both_reset) begin
        full <= '0;
        write_buffer <= 1'b0;
@@ -156,7 +168,7 @@ diff -ru a/rtl/jec_ahb_slave.sv b/rtl/jec_ahb_slave.sv
          commit_request <= 1'b1;
        end else if (commit_request && acknowledge_sync) begin
          commit_request <= 1'b0;
-@@ -287,6 +319,34 @@
+@@ -287,6 +331,34 @@
      end
    end
  
@@ -192,8 +204,8 @@ diff -ru a/rtl/jec_ahb_slave.sv b/rtl/jec_ahb_slave.sv
    logic payload_clk;
  
 diff -ru a/rtl/jec_core_status.sv b/rtl/jec_core_status.sv
---- a/rtl/jec_core_status.sv	2026-12-21 23:52:34.315149133 +0000
-+++ b/rtl/jec_core_status.sv	2026-12-21 23:52:34.318984365 +0000
+--- a/rtl/jec_core_status.sv	2026-12-22 00:45:18.017820229 +0000
++++ b/rtl/jec_core_status.sv	2026-12-22 00:45:18.022098570 +0000
 @@ -5,9 +5,7 @@
    input  logic       hclk,
    input  logic [2:0] core_event,
@@ -218,8 +230,8 @@ diff -ru a/rtl/jec_core_status.sv b/rtl/jec_core_status.sv
      .clk(hclk),
      .async_in(busy_flag),
 diff -ru a/rtl/jec_rotation.sv b/rtl/jec_rotation.sv
---- a/rtl/jec_rotation.sv	2026-12-21 23:52:34.315490011 +0000
-+++ b/rtl/jec_rotation.sv	2026-12-21 23:52:34.319282694 +0000
+--- a/rtl/jec_rotation.sv	2026-12-22 00:45:18.018114379 +0000
++++ b/rtl/jec_rotation.sv	2026-12-22 00:45:18.022391249 +0000
 @@ -5,8 +5,9 @@
    input  logic                   clk,
    input  logic                   rst_n,
@@ -311,8 +323,8 @@ diff -ru a/rtl/jec_rotation.sv b/rtl/jec_rotation.sv
    end
  
 diff -ru a/rtl/jec_top.sv b/rtl/jec_top.sv
---- a/rtl/jec_top.sv	2026-12-21 23:52:34.315968267 +0000
-+++ b/rtl/jec_top.sv	2026-12-21 23:52:34.319819970 +0000
+--- a/rtl/jec_top.sv	2026-12-22 00:45:18.018581604 +0000
++++ b/rtl/jec_top.sv	2026-12-22 00:45:18.022888660 +0000
 @@ -92,15 +92,15 @@
    );
  

@@ -50,13 +50,13 @@ $(RELEASE_TOP_NETLIST): $(RELEASE_TOP_DIR)/synth.inputs
 	$(TOP_VIEWS) $(call SYNTHESIZE,$(TOP_FLOW),$(@D),$(RELEASE_TOP_RTL),$(@D)/synth.log) || (tail -20 $(@D)/synth.log; false)
 
 # Changed cones. The patch changes the next state of these registers and
-# ports, adds four registers and drops IN_USE's synchronizer.
+# ports, adds seven registers and drops IN_USE's synchronizer.
 RELEASE_SLAVE_REGISTERS := commit_request releasing full[0] full[1] write_buffer serve_buffer active \
   commit_buffer commit_macro[0] commit_macro[1] $(foreach bit,0 1 2 3 4 5,commit_address[$(bit)]) \
   ahb_hreadyout ahb_hresp $(foreach bit,0 1 2 3,read_select[$(bit)]) data_tree_write error[3] u_payload_gate.u_icg
 RELEASE_REGISTERS := $(addprefix u_ahb_slave.,$(RELEASE_SLAVE_REGISTERS)) \
   u_rotation.write_strobe u_rotation.commit_acknowledge u_rotation.in_use u_rotation.u_sync_active.stage1
-RELEASE_NEW_REGISTERS := $(addprefix u_ahb_slave.,commit_switch in_use switch_check switch_ensemble)
+RELEASE_NEW_REGISTERS := $(addprefix u_ahb_slave.,commit_switch in_use switch_check switch_ensemble quiet[0] quiet[1] quiet[2])
 RELEASE_REMOVED_REGISTERS := u_core_status.u_sync_in_use.stage1 u_core_status.u_sync_in_use.stage2
 RELEASE_PORTS := ahb_hrdata[0] ahb_hrdata[1]
 quoted = $(foreach word,$(1),'$(word)')
@@ -200,3 +200,27 @@ release-checks: $(RELEASE_SOURCE)/patched $(SPARE_TILE_DIR)/spare/spare.odb $(RE
 	  CHECK_TOP_NETLIST=$(RELEASE_TOP_DIR)/eco/eco.v CHECK_TOP_DEF=$(RELEASE_TOP_DIR)/eco/eco.def \
 	  CHECK_TILE_FLOORPLAN_DEF=$(SPARE_TILE_DIR)/spare/spare.def CHECK_TOP_ROUTED_DEF=$(RELEASE_TOP_DIR)/eco/eco.def \
 	  POWER_TOP_DB=$(RELEASE_TOP_DB) POWER_TOP_SPEF=$(RELEASE_TOP_DIR)/eco/eco.spef CHECK_FENCE_DB=$(RELEASE_TOP_DB)
+
+# SRAM WRITES ACROSS A CORE RESET
+# The SRAM write watch with its check of the fabric's request, on the 1.3 RTL,
+# where it must pass, and on release 1.2's RTL, where it must fail.
+RELEASE_WATCH := $(RELEASE_SOURCE)/tests/jec_commit_write_tb.sv
+RELEASE_WATCH_RTL = $(filter %.sv,$(shell grep -v '^models/' $(1)/tb/jec_top_tb.f | sed 's|^build/[a-z_0-9]*/source/|$(1)/|')) \
+  models/ICGx1_ASAP7_75t_R.sv models/fakeram7_64x256.sv
+.PHONY: release-commit-write release-commit-write-on-1-2
+release-commit-write: $(RELEASE_DIR)/commit_write/passed
+release-commit-write-on-1-2: $(RELEASE_DIR)/commit_write_1_2/failed
+
+$(RELEASE_DIR)/commit_write/passed: $(RELEASE_SOURCE)/patched tools/checks.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(CHECK_SIM) $(call RELEASE_WATCH_RTL,$(RELEASE_SOURCE)) $(RELEASE_WATCH) --top jec_commit_write_tb \
+	  > $(@D)/watch.log 2>&1 || (grep -m5 'BENCH FAIL' $(@D)/watch.log; tail -3 $(@D)/watch.log; false)
+	grep -x 'BENCH PASS' $(@D)/watch.log > $@
+
+$(RELEASE_DIR)/commit_write_1_2/failed: $(RELEASE_SOURCE)/patched $(ECO_SOURCE)/patched tools/checks.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(CHECK_SIM) $(call RELEASE_WATCH_RTL,$(ECO_SOURCE)) $(RELEASE_WATCH) --top jec_commit_write_tb \
+	  > $(@D)/watch.log 2>&1 || true
+	grep -m3 'BENCH FAIL' $(@D)/watch.log
+	! grep -q '^BENCH PASS' $(@D)/watch.log
+	grep -c 'BENCH FAIL at' $(@D)/watch.log > $@
