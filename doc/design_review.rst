@@ -310,3 +310,63 @@ The review's other cases held:
   entry. [frozen] counted the spares only under its exceptions.
 * The plan script gave the same plans again on both levels, and the build
   rebuilt release 1.0's and 1.1's DEFs with their checksums.
+
+Release 1.3 changes the ensemble switch and the commit channel of the top
+(the RTL patch, the plan's sections Ensemble load and control and Clock
+range, and the interface note). The change was reviewed against the
+requirements, the failing cases that it mends and the changed documents
+alone. The reviewer worked each case through the new RTL in small benches of
+the slave, rotation, status unit and SRAMs wired as in the top, and
+recomputed the clock range's figures from the RTL's cycle counts.
+
+======== ======== ========================================== ============================================ ===================================
+Finding  Severity Failing case                               Fix                                          Covered by
+======== ======== ========================================== ============================================ ===================================
+SW-1     high     a reset of both domains inside             no request rises for five hclk edges after   bench ``fabric_reset +races`` (its
+                  CORE_RESET's lag after rst_n rose, with a  a reset of both domains, so the stale        fifth scenario); the review's
+                  commit pending through the core reset      acknowledge shows and falls first            bench of the case, run again
+                  that the core served at its first edge:
+                  the reset cleared the channel, the switch
+                  to 0 rose, and the stale acknowledge
+                  completed it. STATUS read 0x00 and CTRL 0
+                  while the core stayed on ensemble 1, and
+                  a load of the "standby" ensemble 1 went
+                  into the ensemble in use
+SW-2     medium   in the same window the core may take the   the wait keeps the switch flag and the       reasoning only (it needs a late
+                  cleared switch's ensemble within one clk   payload stable. The ensemble register still  synchronizer)
+                  of its clearing                            clears at the reset, for a defined
+                                                             power-up, and a value caught mid-change is
+                                                             overwritten by the switch to 0 that follows
+SW-3     low      the clock range left no torn-word margin   the range is "less than half"                document only
+                  at exactly half the hclk period
+SW-4     low      the interface note kept "written twice",   the note gives the rules as the RTL has      document only
+                  used "handed" with no definition, gave     them: the kept commit is the one whose
+                  the torn-word reason for a kept commit,    request is up, its buffer is not written
+                  gave no time for a switch's request and    again, the edge that raises a switch, a
+                  no bound on SWAP_PENDING or                nine-cycle bound, and three more rows under
+                  COMMIT_PENDING, and had no meeting rows    Where requests meet
+                  for a CTRL write during a switch, a
+                  fabric reset or a core reset with a
+                  request up
+SW-5     low      the plan gave CORE_RESET one clk register  two (the staged reset and the flag), and     document only
+                  and said that every clock gate opens in    the lane and payload gates as the exception
+                  reset
+======== ======== ========================================== ============================================ ===================================
+
+The review's other cases held:
+
+* The four failing cases of release 1.2 are mended: case 1 over 47 reset
+  times 150 ps apart across the idle edge, case 2 over 150 runs, case 3 over
+  20 runs with the CTRL writes 0 to 16 hclk cycles apart, and case 4 over
+  375 runs (three reset forms, 125 phases), with exactly two SRAM writes and
+  a payload unchanged for at least 941 ps before each write edge.
+* A four-state run of the shortest power-up sequence (three release orders,
+  four phases) left no unknown control after it. The switch flag, the core's
+  acknowledge and strobe and the payload have no reset and resolve within
+  the sequence.
+* A fabric reset alone that keeps a commit, with lanes written at once after
+  it (seven reset times, four phases), wrote the kept word whole, dropped the
+  waiting one, wrote the new word and refused the next with both buffers
+  full.
+* The commit round trip at all 941 phases of the rated periods took six or
+  seven hclk cycles, never eight.

@@ -253,7 +253,7 @@ hclk   2.5 ns (400 MHz)             the AHB-Lite slave, its staging buffers and
 
 The two clocks are asynchronous, and every crossing is inside the block,
 through two-flop synchronizers or the commit handshake. The block keeps every
-promise of the Ruapehu-JEC interface note while the clk period is at most
+promise of the Ruapehu-JEC interface note while the clk period is less than
 half the hclk period, and the rated 0.941 and 2.5 ns give 0.376. The
 Ruapehu-JEC plan, section Clock range, derives the bound. Both clocks must
 run while their resets are low, because the resets are synchronous.
@@ -302,8 +302,9 @@ At power-up the sequence is:
    which within the clock range also covers the 4 clk cycles of rst_n).
    CTRL.ACTIVE clears to 0 and the core takes ensemble 0.
 3. Release each reset on an edge of its own clock, in either order.
-4. Load an ensemble and switch to it (see Ensemble load and switch) before
-   relying on any result. The SRAMs are not cleared by a reset, and after
+4. Wait until STATUS.SWAP_PENDING reads 0, which shows that the core has
+   taken ensemble 0, and then load an ensemble and switch to it (see
+   Ensemble load and switch) before relying on any result. The SRAMs are not cleared by a reset, and after
    power-up only ensemble 1 can be written, so the first switch is always to
    ensemble 1.
 

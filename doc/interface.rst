@@ -22,8 +22,8 @@ hresetn    in    fabric reset, active low, synchronous to hclk
 ========== ===== ===================================================
 
 The cycle figures of this note and the promises of the staging buffers hold
-while the clk period is at most half the hclk period (Ruapehu-JEC integration
-notes, section Clocks).
+while the clk period is less than half the hclk period (Ruapehu-JEC
+integration notes, section Clocks).
 
 Both resets are sampled as ordinary synchronous inputs on their own clock.
 rst_n must stay low for at least 4 clk cycles and hresetn for at least 1 hclk
@@ -223,9 +223,12 @@ Ensemble switch
 
 The core keeps the ensemble in use. A CTRL write that changes ACTIVE is sent
 to the core as a switch over the commit handshake, ahead of every commit
-sealed after it, and the core takes it in an idle cycle. If ACTIVE changes
-again before the core has taken a switch, the core takes that switch and
-then the new value. The core is idle when no accepted candidate still needs a tree read,
+sealed after it. The fabric raises the switch's request at the first hclk edge
+after the write's data phase at which the handshake is at rest, and the core
+takes it in an idle cycle. If ACTIVE changes again before the core has taken a
+switch, the core takes that switch and then the new value. Once the core is
+out of reset and idle, each switch or commit completes within nine hclk
+cycles of its request. The core is idle when no accepted candidate still needs a tree read,
 which is also when the tree rotation is stopped. A candidate's result may still
 be in the pipeline then. BUSY rises at the edge that accepts a candidate and
 falls at most 31 cycles after the last accepted candidate, once its last tree
@@ -261,6 +264,12 @@ candidate and a switch at one idle edge      the core takes the new ensemble, an
                                              the candidate uses it
 ACTIVE change, then lane-7 writes            the commits wait until the core has
                                              taken the new ensemble
+ACTIVE change while a switch is outstanding  the switch completes, then the new
+                                             value is sent
+fabric reset with a request up               the switch or commit completes
+core reset with a request up                 taken once the core is out of reset
+                                             and idle, or completed if its write
+                                             had begun
 commit arrives while busy                    waits for the first idle cycle
 ACTIVE change while busy                     applied at the first idle cycle
 ACTIVE change while a commit is pending      ERROR, ACTIVE unchanged
@@ -293,9 +302,9 @@ A core reset (rst_n low, hresetn high):
   use, so the ensemble in use is kept.
 * leaves the fabric domain working. AHB accesses are served, CORE_RESET reads
   1, and commits and switches stay pending until the core is out of reset and
-  idle. A commit write that the core had begun is completed, so a commit can
-  be written twice with the same data, and never from a request that the
-  fabric has lowered.
+  idle. A commit write that the core had begun is completed, and one that it
+  had not begun is made after the reset, so each commit is written once and
+  never from a request that the fabric has lowered.
 * clears a core event that the fabric has not yet seen, so an event less than
   one hclk cycle before the first edge that samples rst_n low may not reach
   ERROR.
@@ -303,20 +312,25 @@ A core reset (rst_n low, hresetn high):
 
 A fabric reset (hresetn low, rst_n high):
 
-* loads CTRL.ACTIVE with the ensemble of the last switch sent to the core,
-  which the core uses or is about to use. A fabric reset alone therefore never
-  switches the core to an ensemble that may not have been loaded, and every
-  candidate after it uses a whole ensemble.
-* is taken as a reset of both domains if CORE_RESET reads 1 at it (CORE_RESET
-  lags rst_n by up to four hclk cycles). ACTIVE and IN_USE then clear to 0,
-  and the core is switched to ensemble 0 once it is out of reset and idle.
-  SWAP_PENDING reads 1 until then.
-* clears ERROR and the staging-buffer state. A switch or commit already
-  handed to the core completes, and SWAP_PENDING or COMMIT_PENDING reads 1
-  until it has. A commit not yet handed to the core is dropped. Tree writes
-  are accepted from the first transfer after the reset. Within the clock
-  range of the integration notes the core has finished any write from the
-  staging buffers by then, so no word is written torn.
+* loads CTRL.ACTIVE with the ensemble of the last switch whose request was
+  raised, which the core uses or is about to use. A fabric reset at or before
+  the edge that would raise a switch's request keeps the previous value. A
+  fabric reset alone (CORE_RESET reads 0 at it) therefore never switches the
+  core to an ensemble that may not have been loaded, and every candidate
+  after it uses a whole ensemble.
+* is taken as a reset of both domains if CORE_RESET reads 1 at any of its
+  edges (CORE_RESET lags rst_n by up to four hclk cycles). The handshake, ACTIVE
+  and IN_USE then clear, no request rises in the first five hclk cycles after
+  the release, and the core is then switched to ensemble 0 once it is out of
+  reset and idle. SWAP_PENDING reads 1 until then.
+* clears ERROR and the staging-buffer state. A switch or commit whose request
+  is up completes, and SWAP_PENDING or COMMIT_PENDING reads 1 until it has.
+  That is the oldest pending commit, unless a switch is outstanding, and the
+  other pending commit is dropped. The buffer of a commit that completes is
+  not written again before its release. Tree writes are accepted from the
+  first transfer after the reset. After a reset of both domains, within the
+  clock range of the integration notes, the core has finished any write from
+  the staging buffers by then, so no word is written torn.
 * leaves the core working. Candidates are calibrated as before.
 * may or may not show in ERROR after the release a core event while hresetn
   is low, or in the eight hclk cycles before.

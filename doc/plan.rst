@@ -320,9 +320,13 @@ and lane writes go to the other buffer. CTRL.ACTIVE loads the ensemble of the
 last switch sent, which the core uses or is about to use. A fabric reset
 while the synchronized CORE_RESET reads 1 is a reset of both domains. It
 clears the channel, ACTIVE and IN_USE, and marks a switch to ensemble 0 as
-needed, which the core takes once it is out of reset and idle. Both sides
-then agree on ensemble 0 even where the two resets overlapped by less than
-the synchronizers' lag.
+needed, which the core takes once it is out of reset and idle. CORE_RESET
+lags rst_n, so a core that has just left its reset may still take the
+cleared request and raise an acknowledge, which reaches the fabric up to 3 clk
+and 3 hclk edges later. No request rises for five hclk edges after such a
+reset, so that acknowledge is seen and falls before the switch to 0 is
+raised, and cannot complete it. Both sides then agree on ensemble 0 even
+where the two resets overlapped by less than the synchronizers' lag.
 
 The slave keeps an accepted-lane mask and the word address ({macro, tree})
 of the buffer being filled. An accepted lane of the same word sets its bit,
@@ -351,7 +355,7 @@ The crossings tie the clocks together only through cycle counts on both
 sides. We count a two-flop synchronizer as passing a change by the second
 edge of its receiving clock, and allow one edge more on one synchronizer of
 each path for a change that meets a sampling edge. With the clk period
-T\ :sub:`clk` at most half the hclk period T\ :sub:`hclk` (0.376 at the rated
+T\ :sub:`clk` less than half the hclk period T\ :sub:`hclk` (0.376 at the rated
 clocks), the interface note's figures hold:
 
 * The commit round trip, from the request's rise to the release of its
@@ -365,13 +369,16 @@ clocks), the interface note's figures hold:
 * A core event that waits behind the acknowledge of the one before reaches
   ERROR within 5 hclk + 3 clk cycles, and 6 hclk + 3 clk with a late
   synchronizer, which is 7.5 hclk cycles at a ratio of 0.5.
-* BUSY and CORE_RESET take one clk register and a synchronizer, at most
-  3 hclk + 1 clk cycles, and IN_USE the acknowledge's synchronizer and one
+* BUSY takes one clk register and a synchronizer, at most 3 hclk + 1 clk
+  cycles, CORE_RESET the staged reset, its flag and a synchronizer, at most
+  3 hclk + 2 clk cycles, and IN_USE the acknowledge's synchronizer and one
   register, at most 4 hclk cycles.
 * At a reset of both domains the core may still serve the cleared request
   for up to four clk cycles, while the first lane write after the release
   lands two hclk cycles after the reset's first edge, so no word is written
-  torn.
+  torn while 4 T\ :sub:`clk` < 2 T\ :sub:`hclk`. The acknowledge that such
+  a request may raise shows in the fabric within 3 clk + 3 hclk cycles, under
+  five hclk cycles, which is the wait before the next request.
 * At power-up the core loads ensemble 0 within 4 hclk + 5 clk cycles of the
   start of the reset, 6.5 hclk cycles at a ratio of 0.5, and 8 hclk cycles also
   cover the 4 clk cycles that rst_n needs.
@@ -390,7 +397,9 @@ Clock gating and scan
 
 Every clock gate is an ICGx*_ASAP7_75t_* cell behind jec_clock_gate, which
 is enabled while its domain's reset is asserted, so that every gated flop sees
-the reset, and has scan_en on its test enable. Each tile gates its clock root
+the reset, and has scan_en on its test enable. The staging lanes' and the
+commit payload's gates are the exception: a fabric reset leaves them shut,
+because a commit whose request is up is still written from them. Each tile gates its clock root
 with its activity, and each stage with its valid. The half hubs gate their
 registers with their group's activity, and the input register gates its
 candidate data with cand_valid. The target is at least 90% of flops behind a
