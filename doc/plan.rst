@@ -830,19 +830,22 @@ is release 1.2's.
 The patched top is synthesized with release 1.0's script, constraints and
 tile view, and scripts/eco_cones.py compares it with release 1.0's netlist.
 It takes the cones of the 29 registers and 2 output ports whose next state
-the patch changes, listed in flow/jec_top/release_1_3.mk, with the 4 new
+the patch changes, listed in flow/jec_top/release_1_3.mk, with the 7 new
 registers, and fails if a listed cone came out the same, if a register is
 missing from either netlist, or if a cone reads a cell that the routed top
 does not have. Synthesis gives eight of the changed registers another flop
 type, since their reset became a plain enable, so they are renamed to the new
-netlist's names. The cones hold 225 cells.
+netlist's names. The cones hold 236 cells.
 
-The four new registers (the switch flag, the switch's ensemble, IN_USE and
-the check after a reset of both domains) take spare SDFHx1 flops of groups
-g12 and g25, 12.8 to 26.2 um (x plus y) from the slave's CTRL register, whose clock leaf
-and scan enable they join. Each enters the fabric chain just ahead of that
-register. The two flops of IN_USE's old synchronizer are removed and the
-chain closes over them, so chain 23 grows by two flops. The spare gates are
+The seven new registers are the switch flag, the switch's ensemble, IN_USE,
+the check after a reset of both domains and the three bits of the wait after
+it. A new register takes a spare flop of its type within 30 um (x plus y) of
+the slave's CTRL register, whose clock leaf and scan enable it joins, and
+otherwise a new flop beside that register. Four take the spare SDFHx1 flops
+of groups g12 and g25, 12.8 to 26.2 um away, and three are new flops. Each
+enters the fabric chain just ahead of the CTRL register. The two flops of
+IN_USE's old synchronizer are removed and the chain closes over them, so
+chain 23 grows by five flops. The spare gates are
 not used, because the synthesized cones are mostly cells that the spare mix
 does not hold (AO32, OA332, AND4 and the like), and a remapping onto the
 mix would spread each cone over several groups.

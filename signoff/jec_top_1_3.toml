@@ -15,19 +15,19 @@ gds = "build/release_1_3/jec_top/gds/jec_top.gds"
 [frozen]
 start = "build/spare/jec_top/spare/spare.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the ECO stage replaces the cones of the changed registers with new cells, puts four new registers on spare flops, drops IN_USE's synchronizer and the dead logic"
+reason = "the ECO stage replaces the cones of the changed registers with new cells, adds seven registers (four on spare flops), drops IN_USE's synchronizer and the dead logic"
 
-# The stage's own bounds (the plan, section Release 1.3 ECO). Added: the 225
-# cells of the new cones, the four new registers on spare flops and the
-# eight registers renamed to their new flop type, with up to 20 buffers of
-# the repair at placement. Removed: the old cones' dead cells (105 in the
-# first 1.3 run), the two flops of IN_USE's synchronizer and the twelve old
-# names. Rerouted: the 407 touched nets with the neighbours that the router
-# took up and routed again in the first 1.3 run (706 in all), and about 5%
-# over that count. No start cell is moved or resized.
+# The stage's own bounds (the plan, section Release 1.3 ECO). Added: the 236
+# cells of the new cones, the seven new registers (four on spare flops,
+# which take new names) and the eight registers renamed to their new flop
+# type, with up to 20 buffers of the repair at placement. Removed: the old
+# cones' dead cells (105 in the 1.3 runs), the two flops of IN_USE's
+# synchronizer and the twelve old names. Rerouted: the 421 touched nets with
+# the neighbours that the router took up and routed again (724 in all in the
+# 1.3 runs), and about 5% over that count. No start cell is moved or resized.
 [[goal]]
 figure = "cells_added"
-max = 257
+max = 271
 
 [[goal]]
 figure = "cells_removed"
@@ -43,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 740
+max = 760
 
 # The static drop is fed at the bumps only. Their feed points come from the
 # floorplan, and the committed copy must equal the built one.
