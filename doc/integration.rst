@@ -13,11 +13,57 @@ and the floorplan is derived in the Ruapehu-JEC plan, section Floorplan.
 
 Both levels are signed off in release 1.0 (commit 8336b81, run r29, whose
 top layout is the same as runs r26's to r28's), in release 1.1 (commit
-f2056c0, run r31) and in release 1.2 (commit 5123418, run r33). The figures
-below come from run r29, with flat timing and the project's own checks
-passing on the routed, extracted top, unless they name another run.
-Releases 1.1 and 1.2 keep the top's pins and abstract, so they hold for
-them too, but for the figures that their sections below give anew.
+f2056c0, run r31), in release 1.2 (commit 5123418, run r33) and in release
+1.3 (see the release notes for its commit and run). The figures below come
+from run r29, with flat timing and the project's own checks passing on the
+routed, extracted top, unless they name another run. Releases 1.1 to 1.3
+keep the top's pins and abstract, so they hold for them too, but for the
+figures that their sections below give anew.
+
+Release 1.3
+-----------
+
+Release 1.3 changes how the block takes an ensemble switch and how a reset
+of one domain meets a commit, as the Ruapehu-JEC interface note gives them
+(sections Ensemble switch and Reset of one domain alone). The software sees
+three differences. STATUS.SWAP_PENDING reads 1 until the core has taken the
+last CTRL write's value, so a host that waits for it to clear may wait a
+few cycles longer. After a fabric reset CTRL.ACTIVE holds the ensemble of
+the last switch sent to the core, and a commit whose request was up is
+still written. After a reset of both domains, the host waits for
+SWAP_PENDING to read 0 before it loads the tree window. Ports, pins,
+outline, blockages, supply pins, both abstracts and the tile are release
+1.2's. ``make release-top-views`` writes the 1.3 views into
+build/release_1_3/jec_top/views:
+
+===================================== ====================================
+Views                                 Release 1.3
+===================================== ====================================
+jec_top.lef, jec_top_pins.csv         unchanged, equal to release 1.0's
+                                      (the make rules compare them)
+jec_tile.*                            release 1.2's
+jec_top_func.sdc, jec_top_shift.sdc   unchanged
+jec_top.gds, jec_top.v, jec_top_pwr.v new: the ECO's cells in the top
+jec_top_*.spef                        new: the touched nets and their
+                                      neighbours routed again
+jec_top_*.lib                         new
+ports_*.rpt                           new: the fabric ports' slacks moved
+                                      (below), the others by at most
+                                      1.1 ps
+===================================== ====================================
+
+The fabric ports' worst slacks in the views' port reports, release 1.2 and
+then 1.3, with the path that sets the 1.3 figure:
+
+================================= ================= ================= ================= ===========================================
+Group                             SS (ps)           TT (ps)           FF (ps)           1.3 path
+================================= ================= ================= ================= ===========================================
+Fabric inputs, setup              +576.7, +205.4    +742.2, +490.5    +833.4, +651.1    ahb_hready to data_tree_write, through the
+                                                                                        refusal logic of the new cones
+Fabric inputs, hold               unchanged         +8.9, +20.7       +4.2, +15.6       hresetn to data_ctrl_hold
+Fabric outputs, setup             +725.2, +695.8    +848.7, +838.3    +917.5, +915.2    IN_USE to ahb_hrdata[1]
+Fabric outputs, hold              +151.2, +162.9    +97.6, +82.0      +67.5, +50.2      BUSY's synchronizer to ahb_hrdata[3]
+================================= ================= ================= ================= ===========================================
 
 Release 1.2
 -----------

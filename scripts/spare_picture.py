@@ -1,4 +1,4 @@
-"""Marks the spare groups of a spare table on a die picture and scales it down."""
+"""Marks the groups of a cell table (spares, or an ECO's new cells) on a die picture and scales it down."""
 import argparse
 import csv
 from collections import defaultdict
@@ -37,4 +37,4 @@ for points in groups.values():
 height = round(picture.height * arguments.width / picture.width)
 small = picture.resize((arguments.width, height), Image.LANCZOS).quantize(colors=64)
 small.save(arguments.target, optimize=True)
-print(f"Picture: {len(groups)} spare groups marked on {arguments.target}")
+print(f"Picture: {len(groups)} groups of {arguments.spares} marked on {arguments.target}")

@@ -224,3 +224,18 @@ $(RELEASE_DIR)/commit_write_1_2/failed: $(RELEASE_SOURCE)/patched $(ECO_SOURCE)/
 	grep -m3 'BENCH FAIL' $(@D)/watch.log
 	! grep -q '^BENCH PASS' $(@D)/watch.log
 	grep -c 'BENCH FAIL at' $(@D)/watch.log > $@
+
+# PICTURE
+# The routed 1.3 top with the places of the ECO's new cells ringed, for the
+# README
+.PHONY: release-pictures
+release-pictures: $(RELEASE_TOP_DIR)/eco/eco.def $(SPARE_TOP_DIR)/spare/spare.def $(SPARE_TILE_VIEWS)
+	mkdir -p $(RELEASE_TOP_DIR)/image
+	python3 scripts/eco_table.py --start $(SPARE_TOP_DIR)/spare/spare.def --final $(RELEASE_TOP_DIR)/eco/eco.def \
+	  --csv $(RELEASE_TOP_DIR)/image/eco_cells.csv
+	$(SPARE_TOP_VIEWS) DEF=$(RELEASE_TOP_DIR)/eco/eco.def IMAGE=$(RELEASE_TOP_DIR)/image/routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(TOP_FLOW)/spare_picture.tcl > $(RELEASE_TOP_DIR)/image/routed.log 2>&1 \
+	  || (tail -5 $(RELEASE_TOP_DIR)/image/routed.log; false)
+	python3 scripts/spare_picture.py $(RELEASE_TOP_DIR)/image/routed.png runs/jec_top_1_3_routed.png \
+	  --spares $(RELEASE_TOP_DIR)/image/eco_cells.csv \
+	  --die-height $$(grep -o 'Picture: die .*' $(RELEASE_TOP_DIR)/image/routed.log | cut -d' ' -f6)
