@@ -124,3 +124,32 @@ port skew          39.4 ps      (1.2: 39.4 ps)
 Not run here: the bench, coverage, mutants and gate simulation of the 1.3
 top, DRC and LVS, flat timing and the own checks; the release run (r35)
 runs them all.
+
+Whole sign-off with the bench
+-----------------------------
+
+With the bench patch final (the fifth race included), one whole run of
+``signoff run signoff/jec_top_1_3.toml --record`` on the last ECO wrote the
+1.3 top's row of runs/signoff.csv and ended (excerpt in
+r34_jec_top_1_3_signoff.txt):
+
+::
+
+  PASS  bench        16 of 16 items passed
+  PASS  coverage     3 of 3 items passed
+          note: lines: 100.0% by the design's own bench alone, which is what binds at a release
+  PASS  mutants      2 of 2 items passed
+          note: all: 96.7% by the design's own bench alone, which is what binds at a release
+          note: control: 100.0% by the design's own bench alone, which is what binds at a release
+  PASS  goals        11 of 11 items passed
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS jec_top_1_3: 31 passed; not applicable: antenna, faults, record
+
+No mutant survived. The one that the design's own bench misses in the draw
+of 30 is survivor 4 of the earlier releases (the upper stream register's word
+gate not opened by reset), which the extra bench jec_gate_reset_tb catches.
+Of the 20 control mutants, seven fell in the slave and one in the rotation
+(switch_ensemble inverted, serve_buffer's toggle inverted or stuck, the tree
+window's range check, lane_done stuck at 1, the lane-7 refusal, the pending
+commit flag inverted, the rotation's idle), and the own bench caught all of
+them.

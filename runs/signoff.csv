@@ -113,3 +113,23 @@ jec_top_1_2,setup_slack_ns,0.062491
 jec_top_1_2,synth_cells,18778
 jec_top_1_2,timed_endpoints,61490
 jec_top_1_2,wire_length_um,1.18958e+06
+jec_top_1_3,bench_crossing_cycles,26.48
+jec_top_1_3,bench_latency_cycles,35
+jec_top_1_3,bench_latency_spread_cycles,0
+jec_top_1_3,bench_power_from_ns,2121.95
+jec_top_1_3,bench_power_to_ns,2620.68
+jec_top_1_3,bench_results_per_crossing,16
+jec_top_1_3,candidates_per_cycle,0.60423
+jec_top_1_3,cell_area_um2,6171.83
+jec_top_1_3,core_area_um2,88273.2
+jec_top_1_3,die_area_um2,89593.5
+jec_top_1_3,excepted_endpoints,2156
+jec_top_1_3,exceptions,10
+jec_top_1_3,hold_slack_ns,0.006209
+jec_top_1_3,max_delays_ns,0.941
+jec_top_1_3,period_ns,0.941
+jec_top_1_3,power_mw,106.809
+jec_top_1_3,setup_slack_ns,0.062466
+jec_top_1_3,synth_cells,18808
+jec_top_1_3,timed_endpoints,61510
+jec_top_1_3,wire_length_um,1.1921e+06
