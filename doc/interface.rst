@@ -322,7 +322,8 @@ A fabric reset (hresetn low, rst_n high):
   edges (CORE_RESET lags rst_n by up to four hclk cycles). The handshake, ACTIVE
   and IN_USE then clear, no request rises in the first five hclk cycles after
   the release, and the core is then switched to ensemble 0 once it is out of
-  reset and idle. SWAP_PENDING reads 1 until then.
+  reset and idle. SWAP_PENDING reads 1 until then, and commits wait for that
+  switch, so a host that writes the tree window earlier may be refused.
 * clears ERROR and the staging-buffer state. A switch or commit whose request
   is up completes, and SWAP_PENDING or COMMIT_PENDING reads 1 until it has.
   That is the oldest pending commit, unless a switch is outstanding, and the
@@ -332,8 +333,8 @@ A fabric reset (hresetn low, rst_n high):
   clock range of the integration notes, the core has finished any write from
   the staging buffers by then, so no word is written torn.
 * leaves the core working. Candidates are calibrated as before.
-* may or may not show in ERROR after the release a core event while hresetn
-  is low, or in the eight hclk cycles before.
+* A core event while hresetn is low, or in the eight hclk cycles before, may
+  or may not show in ERROR after the release.
 
 Scan
 ----

@@ -1,12 +1,203 @@
 Ruapehu-JEC releases
 ====================
 
-Three releases have been made. Release 1.2 adds spare cells to release
-1.1's routed databases at both levels and changes nothing else. Release 1.1
-changes one rule of the tile's function by an ECO on release 1.0's routed
-tile, and leaves the top's layout as it is. Releases 1.0 and 1.1 stay
-buildable from their own commits, and from any later one with
-``make signoff-1.0`` and ``make signoff-1.1``.
+Four releases have been made. Release 1.3 repairs the top's ensemble
+switch and commit channel by an ECO on release 1.2's routed top, and keeps
+release 1.2's tile. Release 1.2 adds spare cells to release 1.1's routed
+databases at both levels and changes nothing else. Release 1.1 changes one
+rule of the tile's function by an ECO on release 1.0's routed tile, and
+leaves the top's layout as it is. Releases 1.0 to 1.2 stay buildable from
+their own commits, and from any later one with ``make signoff-1.0``,
+``make signoff-1.1`` and ``make signoff-1.2``.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit eeda64f. Its ports, pins, outline, abstracts and
+tile are release 1.2's. It changes the top's slave, rotation and core
+status unit, as a patch (eco/release_1_3/rtl.patch) that make applies to a
+copy of release 1.1's patched sources, and makes the change by an ECO on
+release 1.2's routed top.
+
+The change
+~~~~~~~~~~
+
+Release 1.2 failed four cases with legal inputs:
+
+* a fabric reset near the core's switch could leave the core on the old
+  ensemble after a word of its reload had been written into it;
+* a fabric reset a few ns after the first switch could put the core back on
+  the never-loaded ensemble 0;
+* STATUS could show SWAP_PENDING = 0 with IN_USE = ACTIVE while the core kept
+  calibrating with the other ensemble;
+* a core reset just after a commit's acknowledge could make the core write
+  again from a request that the fabric had already lowered, while the
+  payload changed under the write.
+
+The causes were that the fabric and the core saw ACTIVE, IN_USE and the
+commit request through separate synchronizers, which disagree for a few
+cycles around a switch, and that the core's reset cleared an acknowledge
+under a raised request. In release 1.3 a switch is a request of the commit
+handshake, sent ahead of every commit sealed after the CTRL write, IN_USE is
+the ensemble of the last switch that the core acknowledged, and SWAP_PENDING
+covers a switch that is needed or whose request is up. A fabric reset alone
+lets a request that is up run to rest and keeps its buffer, and loads ACTIVE
+with the ensemble of the last switch sent. A reset of both domains clears
+the channel and waits five hclk cycles before the next request. The core's
+acknowledge has no reset. The interface note, the integration notes and the
+plan (sections Ensemble load and control, Clock range and Release 1.3 ECO)
+give the rules, and the interface note now states the clock range that the
+crossings need: a clk period less than half the hclk period.
+
+The bench patch (eco/release_1_3/bench.patch) adds five races to the run
+``+test=fabric_reset +races``, each from its own power-up: the reload after a
+switch with a fabric reset swept across the idle edge, the first switch with
+a fabric reset a few ns after it, two CTRL writes back to back with a STATUS
+read, a fabric reset inside CORE_RESET's lag, and a commit served as the core
+leaves its reset followed by a reset of both domains. Each fails on release
+1.2's RTL, and the last on the first version of the 1.3 RTL (design review,
+SW-1). The bench's model now follows switch requests, kept commits and
+resets of both domains. tests/jec_commit_write_tb.sv watches the SRAMs'
+pins at every write edge across core resets: ``make release-commit-write``
+passes on the 1.3 RTL with its check of the fabric's request, and
+``make release-commit-write-on-1-2`` finds 42 failures on release 1.2's RTL.
+The sign-off command runs it as an extra bench with the request check left
+out, because that check reads the RTL's hierarchy.
+
+The ECO
+~~~~~~~
+
+The ECO stage (flow/jec_top/eco_1_3.tcl) starts from release 1.2's routed
+top, whose DEFs must have the checksums of run r33 (eco/release_1_2.sha256).
+The plan, section Release 1.3 ECO, describes it. In short: the cones of 29
+registers and 2 output ports (236 cells) come from the patched synthesis,
+eight registers are renamed to their new flop type, four of the seven new
+registers take spare flops of groups g12 and g25 and three are new flops,
+IN_USE's old synchronizer goes and the fabric chain closes over it, 105 dead
+cells go, the new cells are placed at their roots with every start cell
+locked, 5 buffers repair slew and setup at placement with every start cell
+untouchable, 421 nets are routed again, and no repair is needed on the
+extracted wires. The spare gates are not used, since the synthesized cones
+are mostly cells that the spare mix does not hold.
+
+The [frozen] report
+~~~~~~~~~~~~~~~~~~~
+
+The 1.3 top is compared with release 1.2's DEF. Ports, pins, pin order and
+outline are kept; netlist, clock tree, logic and placement are not kept
+items, because the change is functional and its registers join the clock
+tree, and the goals bound what changed:
+
+::
+
+  PASS  frozen       4 of 4 items passed
+          ports, pins, pin_order, outline: 0 changes
+  goals   cells_added 256 (at most 271), cells_removed 119 (at most 125),
+          cells_moved 0 (at most 0), cells_resized 0 (at most 0),
+          nets_rerouted 724 (at most 760)
+  levels  jec_tile: build/signoff/jec_tile_1_2/report.json says PASS
+
+The cells added are the 236 cone cells, the 5 buffers, the 3 new flops, the
+4 spares and 8 renamed registers under their new names. The cells removed
+are the 105 dead cells, the 2 flops of the old synchronizer and the 12 old
+names. The nets routed again are the 421 touched nets and the neighbours that
+the router took up and routed again.
+
+Figures
+~~~~~~~
+
+=================================== ===================== =====================
+Figure                              Release 1.2 (r33)     Release 1.3 (r35)
+=================================== ===================== =====================
+Tile (release 1.2's in both)        +25.7 ps setup,       +25.7 ps setup,
+                                    +7.03 ps hold at FF   +7.03 ps hold at FF
+Top setup at SS (so)                +62.5 ps              +62.5 ps
+Top hold at FF (so)                 +6.2 ps               +6.2 ps
+Top clock slew at TT (so)           59.2 ps               59.2 ps
+Top port skew (so)                  39.4 ps               39.4 ps
+Static drop VDD, VSS (so)           1.35%, 1.19%          1.35%, 1.19%
+Top cell area (so)                  6,160 um2             6,172 um2
+Fabric input setup at SS (views)    +576.7 ps             +205.4 ps
+Flat setup at SS                    +12.9 ps              +12.9 ps
+Flat hold at SS, at FF              +18.5 ps, +7.9 ps     +18.1 ps, +6.4 ps
+Power at TT, full load              91.89 mW              91.90 mW
+Quarter load                        31.68 mW, 34.47%      31.68 mW, 34.47%
+Idle                                1.72 mW, 1.88%        1.73 mW, 1.88%
+With the SRAMs (an estimate)        39.07%, 7.79%         39.07%, 7.79%
+Scan chain 23 (fabric flops)        596                   601
+=================================== ===================== =====================
+
+Verdicts
+~~~~~~~~
+
+One ``make signoff`` from a clean checkout of the release commit, into an
+empty build folder beside a copy of the specification's locked limits,
+built releases 1.0 to 1.2, found their DEFs equal to the recorded
+checksums, ran the top's ECO, the sign-off command on jec_tile_1_2 and then
+jec_top_1_3, flat timing, the 1.2 tile's proof, the own checks and the SRAM
+write watch, and passed (run r35, 52 minutes). The 1.3 top's DEF is run
+r34's byte for byte. The sign-off command was then run with ``--release``
+on that build for each level:
+
+============ ============= ======================================================
+Level        Verdict       Figures (so)
+============ ============= ======================================================
+jec_tile_1_2 SIGNOFF PASS  setup +25.7 ps at SS, hold +7.03 ps at FF, static
+                           drop 0.42%, 2.78 mW at TT, 30 checks passed
+jec_top_1_3  SIGNOFF PASS  setup +62.5 ps at SS, hold +6.2 ps at FF, clock slew
+                           59.2 ps at TT, static drop 1.35% (VDD) and 1.19%
+                           (VSS), routing, DRC and LVS clean, 32 checks passed
+============ ============= ======================================================
+
+The verdict lines:
+
+    SIGNOFF PASS jec_tile_1_2: 30 passed; not applicable: macros, antenna, levels, faults
+    SIGNOFF PASS jec_top_1_3: 32 passed; not applicable: antenna, faults
+
+Both configurations include the specification's locked limits, and lock,
+[frozen], goals and record passed in both. The top's level check found the
+tile's release run passing. The 1.3 top is shown equal to the 1.3 RTL: the
+sign-off command's equivalence check proves the routed netlist equal to the
+patched synthesis and its RTL check the synthesis equal to the patched
+RTL. The tile's release run left survivors 92, 93 and 113, answered as in
+release 1.1 (``make check-survivors``, ``make check-proofs``). The top's
+release run left none with the extra benches, and its own bench caught 29
+of 30 (96.7%), survivor 4 being the one it missed, and 20 of 20 control
+mutants. signoff/pending is empty.
+
+Weaknesses of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The crossings keep their promises only within a clock range, the clk
+  period less than half the hclk period. At a reset of both domains the
+  torn-word margin is then the only guard, 1.24 ns at the rated clocks.
+* A synchronizer that resolves a change one cycle late can make a commit's
+  round trip nine hclk cycles, and then refuses the first lane of a word
+  written back to back. No bench can show this in a simulation without
+  delays.
+* In a reset of both domains inside CORE_RESET's lag, the core may take the
+  cleared switch's ensemble within one clk of its clearing (design review,
+  SW-2). The switch to ensemble 0 that follows sets both sides again, but no
+  test covers that moment.
+* The race scenarios sweep a few reset times and hclk phases, not every
+  phase, and the fifth loads one tree of the standby ensemble rather than a
+  whole one. No test predicts the refusal of a second word written just
+  after a fabric reset while a kept commit holds its buffer.
+* The SRAM write watch's pin check assumes a simulation without delays, and
+  its request check, which reads the RTL's hierarchy, runs only in make.
+* The router took up and routed again about 300 neighbours of the touched
+  nets, and the bound on nets routed again was set from the measured count.
+  Holding the other wires was not done, as in release 1.2.
+* Four spare flops are used, and three new registers took new flops because
+  no spare of their kind lay within 30 um. The spare gates are not used.
+* The fabric input setup slack at SS fell from +576.7 ps to +205.4 ps in the
+  views' port report, through the refusal logic of the new cones, and flat
+  hold at FF from +7.9 ps to +6.4 ps.
+* ``make signoff-1.0``, ``signoff-1.1`` and ``signoff-1.2`` were not run at
+  the release commit; the 1.3 build rebuilt their DEFs with their checksums
+  and signed off the 1.2 tile again.
+* Release 1.2's weaknesses hold for 1.3 too, but for the figures above. The
+  survivor 4 proof stays undecided.
 
 Release 1.2
 -----------

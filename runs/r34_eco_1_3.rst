@@ -31,7 +31,7 @@ its IN_USE read staged_rst_n at the root of the reset tree, so its cells sat
 between them with 30 to 36 fF of unbuffered wire each. No spare flop was
 taken either: the stage looked for spares of the CTRL register's own cell,
 SDFHx2, and the spares are SDFHx1. The routed repair that followed
-(laypnr's repair_routed_timing, start cells locked) took the whole top as
+(the layout tool's routed repair, start cells locked; tools/README.rst) took the whole top as
 its own and added 2,808 cells, buffering 4,735 long wires and resizing 480
 cells, and setup ended at +1.1 ps.
 
