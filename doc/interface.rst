@@ -228,9 +228,9 @@ after the write's data phase at which the handshake is at rest, and the core
 takes it in an idle cycle. If ACTIVE changes again before the core has taken a
 switch, the core takes that switch and then the new value. Once the core is
 out of reset and idle, each switch or commit completes within nine hclk
-cycles of its request. The core is idle when no accepted candidate still needs a tree read,
-which is also when the tree rotation is stopped. A candidate's result may still
-be in the pipeline then. BUSY rises at the edge that accepts a candidate and
+cycles of its request. The core is idle when no accepted candidate still
+needs a tree read, which is also when the tree rotation is stopped. A
+candidate's result may still be in the pipeline then. BUSY rises at the edge that accepts a candidate and
 falls at most 31 cycles after the last accepted candidate, once its last tree
 has been read.
 
