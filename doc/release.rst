@@ -196,6 +196,11 @@ Weaknesses of release 1.3
 * ``make signoff-1.0``, ``signoff-1.1`` and ``signoff-1.2`` were not run at
   the release commit; the 1.3 build rebuilt their DEFs with their checksums
   and signed off the 1.2 tile again.
+* flow/jec_top/eco_1_3.tcl repeats the tile ECO's dead-logic sweep and
+  placement loop and the spare stage's session preamble, since release 1.1's
+  and 1.2's scripts stay as they were, and sets and clears the start cells'
+  dont_touch in two places. The earlier release scripts keep their own step
+  runners, while release 1.3's uses scripts/steps.sh.
 * Release 1.2's weaknesses hold for 1.3 too, but for the figures above. The
   survivor 4 proof stays undecided.
 

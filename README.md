@@ -128,7 +128,9 @@ Closed:
   a metal-only fix uses the spares, and the clock range that the crossings
   need.
 * CI (`make ci`, 18 steps) passes in a fresh clone with an empty home
-  folder, on the release commit eeda64f in 13 minutes 11 seconds (r35).
+  folder, on the release commit eeda64f in 13 minutes 11 seconds (r35), and
+  on fc40b27, which adds the release records and documents, in 12 minutes 12
+  seconds.
 
 Open:
 
