@@ -269,26 +269,32 @@ include tools/survivor_proof.mk
 include flow/jec_tile/spare.mk
 include flow/jec_top/spare.mk
 include flow/jec_top/release_1_3.mk
+include flow/jec_top/release_1_4.mk
 
 # SIGN-OFF
 # Release 1.0: every level from a clean build to GDS, the sign-off command on
 # each, flat timing and the project's own checks. Release 1.1: release 1.0's
 # databases, the tile's ECO, and the same on both 1.1 configurations. Release
 # 1.2: release 1.1's databases, the spare cells at both levels, and the same
-# on both 1.2 configurations. Release 1.3, the latest: release 1.2's
-# databases, the top's ECO, and the same on the 1.2 tile and the 1.3 top.
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 release-1.1 release-1.2 release-1.3
-signoff: release-1.3
+# on both 1.2 configurations. Release 1.3: release 1.2's databases, the
+# top's ECO, and the same on the 1.2 tile and the 1.3 top. Release 1.4, the
+# latest: release 1.3's databases, the top's second ECO, and the same on the
+# 1.2 tile and the 1.4 top.
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 release-1.1 release-1.2 release-1.3 release-1.4
+signoff: release-1.4
 signoff-1.0:
 	bash scripts/signoff.sh
 signoff-1.1: release-1.1
 signoff-1.2: release-1.2
+signoff-1.3: release-1.3
 release-1.1:
 	bash scripts/release_1_1.sh
 release-1.2:
 	bash scripts/release_1_2.sh
 release-1.3:
 	bash scripts/release_1_3.sh
+release-1.4:
+	bash scripts/release_1_4.sh
 
 .PHONY: ci
 ci:

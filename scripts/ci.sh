@@ -52,6 +52,13 @@ step tile-function-1.1 signoff_step tile-function-1.1 signoff/jec_tile_1_1.toml 
 step patched-sources-1.3 make release-source
 step top-function-1.3 signoff_step top-function-1.3 signoff/jec_top_1_3.toml --only lock,design,bench
 
+# RELEASE 1.4
+# The copy with the top's second patch, the 1.4 top's function from its RTL
+# and bench, and the bench's power-up load, which must fail on the 1.3 RTL
+step patched-sources-1.4 make release-1-4-source
+step top-function-1.4 signoff_step top-function-1.4 signoff/jec_top_1_4.toml --only lock,design,bench
+step power-up-load-1.3 make release-1-4-load-on-1-3
+
 # THE TILE'S GATED CLOCKS AND EQUIVALENT CONTROL VARIANTS
 step tile-gating make check-gating
 step tile-survivors make check-survivors
