@@ -1,6 +1,6 @@
 diff -ru a/tb/jec_top_tb.f b/tb/jec_top_tb.f
---- a/tb/jec_top_tb.f	2026-12-22 04:42:17.156223258 +0000
-+++ b/tb/jec_top_tb.f	2026-12-22 04:42:17.160783578 +0000
+--- a/tb/jec_top_tb.f	2026-12-22 05:06:47.581277669 +0000
++++ b/tb/jec_top_tb.f	2026-12-22 05:06:47.588750931 +0000
 @@ -1,25 +1,25 @@
 -build/release_1_3/source/rtl/jec_pkg.sv
 -build/release_1_3/source/rtl/jec_ahb_slave.sv
@@ -51,8 +51,8 @@ diff -ru a/tb/jec_top_tb.f b/tb/jec_top_tb.f
 +build/release_1_4/source/tb/jec_ref_pkg.sv
 +build/release_1_4/source/tb/jec_top_tb.sv
 diff -ru a/tb/jec_top_tb.sv b/tb/jec_top_tb.sv
---- a/tb/jec_top_tb.sv	2026-12-22 04:42:17.156015148 +0000
-+++ b/tb/jec_top_tb.sv	2026-12-22 04:42:17.160474539 +0000
+--- a/tb/jec_top_tb.sv	2026-12-22 05:06:47.576750931 +0000
++++ b/tb/jec_top_tb.sv	2026-12-22 05:06:47.586777441 +0000
 @@ -2397,17 +2397,18 @@
    // which the two domains hand a switch over, because the outcome depends on a few hundred ps.
    bit fabric_released = 1'b0;                  // a test's fabric reset has ended
@@ -77,7 +77,7 @@ diff -ru a/tb/jec_top_tb.sv b/tb/jec_top_tb.sv
        target = sample_edge(from, candidate_lead + index) + offset;
        rise = hclk_rise_from(target - HCLK_PERIOD / 2);
        miss = (rise > target) ? rise - target : target - rise;
-@@ -2877,6 +2878,137 @@
+@@ -2877,6 +2878,162 @@
      if (cleared == 0) fail("no fabric reset of the sweep was taken as a reset of both domains");
    endtask
  
@@ -85,12 +85,21 @@ diff -ru a/tb/jec_top_tb.sv b/tb/jec_top_tb.sv
 +  // Each point starts from its own power-up. rst_n rises first, and the hclk edge that first samples
 +  // hresetn high comes 1 to 4 clk cycles and a fraction of one later. From that edge the host writes
 +  // every lane of ensemble 1 back to back, while the core is idle and has still to take ensemble 0.
-+  // Every write must get OKAY, and the results after the switch must come from the trees loaded.
++  // Every write must get OKAY, SWAP_PENDING must read 0 after the load, and the results after the
++  // switch must come from the trees loaded.
++  // The last points pulse rst_n again before hresetn rises. That second stretch is a core reset
++  // after a long overlap, and must not be taken as a short reset of both domains, which would leave
++  // commits waiting for a switch to ensemble 0 and refuse the third word.
 +  localparam int POWER_UP_PHASES = 3;
 +  localparam int POWER_UP_LOW = 28;                // clk cycles of both resets low, more than 10 hclk cycles
 +  localparam int POWER_UP_LEADS = 40;             // so that each phase finds an hclk edge of its own
++  localparam int PULSE_POINTS = 3;
 +  real power_up_phases [POWER_UP_PHASES] = '{0.2, 0.5, 0.8};
-+  int power_up_points = 4 * POWER_UP_PHASES;
++  int pulse_high [PULSE_POINTS] = '{8, 5, 3};      // clk cycles of rst_n high between the stretches
++  int pulse_low [PULSE_POINTS] = '{4, 6, 8};       // clk cycles of the second stretch
++  int pulse_gaps [PULSE_POINTS] = '{1, 3, 4};
++  real pulse_phases [PULSE_POINTS] = '{0.5, 0.2, 0.8};
++  int power_up_points = 4 * POWER_UP_PHASES + PULSE_POINTS;
 +  int power_up_writes = TREE_COUNT * LANE_COUNT;
 +
 +  task automatic run_power_up_load();
@@ -101,12 +110,17 @@ diff -ru a/tb/jec_top_tb.sv b/tb/jec_top_tb.sv
 +    candidate_t cand;
 +    logic [23:0] loaded_value;
 +    logic [31:0] error_value;
++    logic [31:0] status_value;
 +    realtime from;
 +    realtime core_edge;
 +    realtime fabric_edge;
 +    realtime next_edge;
 +    string where;
 +    int gap;
++    real phase;
++    int pulse;
++    int high;
++    int low;
 +    int lead;
 +    int slot;
 +    int refused;
@@ -117,21 +131,28 @@ diff -ru a/tb/jec_top_tb.sv b/tb/jec_top_tb.sv
 +
 +    for (int point = 0; point < power_up_points; point++) begin
 +      if (point > 0) restart();
-+      gap = 1 + point / POWER_UP_PHASES;
++      pulse = point - 4 * POWER_UP_PHASES;
++      gap = (pulse < 0) ? 1 + point / POWER_UP_PHASES : pulse_gaps[pulse];
++      phase = (pulse < 0) ? power_up_phases[point % POWER_UP_PHASES] : pulse_phases[pulse];
++      high = (pulse < 0) ? 0 : pulse_high[pulse];
++      low = (pulse < 0) ? 0 : pulse_low[pulse];
 +
-+      // Both resets low, then rst_n released at core_edge and hresetn at fabric_edge
++      // Both resets low, then rst_n released at core_edge and hresetn at fabric_edge. A pulsed point
++      // ends the first stretch of rst_n high + low cycles before core_edge.
 +      present(null);
 +      hresetn = 1'b0;
 +      repeat (8) queue_cycle(1'b0, 1'b0, '0, 1'b1);
 +      drive_wait();
 +      from = $realtime;
-+      lead = lead_for_hclk(from, POWER_UP_LOW, (gap + power_up_phases[point % POWER_UP_PHASES]) * clk_period,
-+                           fabric_edge, POWER_UP_LEADS);
++      lead = lead_for_hclk(from, POWER_UP_LOW, (gap + phase) * clk_period, fabric_edge, POWER_UP_LEADS);
 +      core_edge = sample_edge(from, lead + POWER_UP_LOW);
 +      queue_length = lead + POWER_UP_LOW;
-+      for (int i = 0; i < queue_length; i++) queue_cycle(1'b0, 1'b0, '0, 1'b1);
++      for (int i = 0; i < queue_length; i++)
++        queue_cycle(1'b0, 1'b0, '0, i < queue_length - low - high || i >= queue_length - low);
 +      where = $sformatf("power-up load with hresetn released %0.3f ns (%0.2f clk cycles) after rst_n",
 +                        fabric_edge - core_edge, (fabric_edge - core_edge) / clk_period);
++      if (pulse >= 0)
++        where = $sformatf("%s, rst_n low again for %0d cycles after %0d high", where, low, high);
 +      note(where);
 +      if (fabric_edge - core_edge < gap * clk_period + 0.02 || fabric_edge - core_edge > (gap + 1) * clk_period - 0.02)
 +        fail($sformatf("%s: hclk edge outside clk cycle %0d after the core left reset", where, gap));
@@ -146,6 +167,7 @@ diff -ru a/tb/jec_top_tb.sv b/tb/jec_top_tb.sv
 +        for (int word = 0; word < word_total; word++)
 +          queue_word(transfers, tree, word, trees[tree][256*word +: 256], EXPECT_ANY);
 +      transfers.push_back(read_transfer(ADDRESS_ERROR));
++      transfers.push_back(read_transfer(ADDRESS_STATUS));
 +
 +      // hresetn rises with the first write on the bus, so fabric_edge samples both
 +      #(fabric_edge - HCLK_PERIOD / 2 - 0.1 - $realtime);
@@ -176,6 +198,9 @@ diff -ru a/tb/jec_top_tb.sv b/tb/jec_top_tb.sv
 +      end
 +      error_value = transfers[power_up_writes].read_data;
 +      if (error_value[REFUSED_WRITE] !== 1'b0) fail($sformatf("%s: ERROR reads %h after the load", where, error_value));
++      status_value = transfers[power_up_writes + 1].read_data;
++      if (status_value[SWAP_PENDING] !== 1'b0)
++        fail($sformatf("%s: STATUS reads %h after the load, SWAP_PENDING set", where, status_value));
 +
 +      // Usual switch to ensemble 1
 +      wait_commits();
@@ -215,7 +240,7 @@ diff -ru a/tb/jec_top_tb.sv b/tb/jec_top_tb.sv
    // CHAINED TESTS
    longint unsigned random_start [4];           // random streams once the tree pool is filled
  
-@@ -2994,7 +3126,7 @@
+@@ -2994,7 +3151,7 @@
  
      if (!(test_name inside {"workload", "quarter", "idle", "vectors", "spacing", "single", "core_reset",
                              "fabric_reset", "load_switch", "bus_errors", "random", "overflow", "switch_races", "reset_reload",
@@ -224,7 +249,7 @@ diff -ru a/tb/jec_top_tb.sv b/tb/jec_top_tb.sv
        fail($sformatf("unknown test %s", test_name));
        finished = 1'b1;
      end
-@@ -3090,6 +3222,10 @@
+@@ -3090,6 +3247,10 @@
      wait (selected);
      if (test_name == "load_switch") begin
        run_load_switch();
@@ -235,7 +260,7 @@ diff -ru a/tb/jec_top_tb.sv b/tb/jec_top_tb.sv
        finished = 1'b1;
      end
    end
-@@ -3130,6 +3266,14 @@
+@@ -3130,6 +3291,14 @@
        finished = 1'b1;
      end
    end

@@ -218,7 +218,7 @@ $(R14_DIR)/load_1_3/failed: $(R14_SOURCE)/patched $(RELEASE_SOURCE)/patched tool
 	$(CHECK_SIM) -f $(@D)/jec_top_tb.f --top jec_top_tb +test=power_up_load > $(@D)/bench.log 2>&1 || true
 	grep -m3 'FAIL' $(@D)/bench.log
 	! grep -q '^BENCH PASS' $(@D)/bench.log
-	grep -c 'ERROR response' $(@D)/bench.log > $@
+	grep -c 'got ERROR' $(@D)/bench.log > $@
 
 # PICTURE
 # The routed 1.4 top with the places of the ECO's new cells ringed, for the
