@@ -13,12 +13,58 @@ and the floorplan is derived in the Ruapehu-JEC plan, section Floorplan.
 
 Both levels are signed off in release 1.0 (commit 8336b81, run r29, whose
 top layout is the same as runs r26's to r28's), in release 1.1 (commit
-f2056c0, run r31), in release 1.2 (commit 5123418, run r33) and in release
-1.3 (see the release notes for its commit and run). The figures below come
-from run r29, with flat timing and the project's own checks passing on the
-routed, extracted top, unless they name another run. Releases 1.1 to 1.3
-keep the top's pins and abstract, so they hold for them too, but for the
-figures that their sections below give anew.
+f2056c0, run r31), in release 1.2 (commit 5123418, run r33), in release 1.3
+(commit eeda64f, run r35) and in release 1.4 (see the release notes for its
+commit and run). The figures below come from run r29, with flat timing and
+the project's own checks passing on the routed, extracted top, unless they
+name another run. Releases 1.1 to 1.4 keep the top's pins and abstract, so
+they hold for them too, but for the figures that their sections below give
+anew.
+
+Release 1.4
+-----------
+
+Release 1.4 changes one rule of a reset of both domains. After one in which
+rst_n and hresetn were low together for at least 8 hclk cycles, as at
+power-up, the core has taken ensemble 0 in its own reset, SWAP_PENDING
+reads 0 at the release and the host may load the tree window from the first
+transfer after both resets are released, as in release 1.2. Release 1.3
+made the host wait for SWAP_PENDING to read 0 after every reset of both
+domains, and a shorter overlap still needs that wait (see Resets). Ports,
+pins, outline, blockages, supply pins, both abstracts and the tile are
+release 1.3's, and so release 1.2's. ``make release-1-4-top-views`` writes
+the 1.4 views into build/release_1_4/jec_top/views:
+
+===================================== ====================================
+Views                                 Release 1.4
+===================================== ====================================
+jec_top.lef, jec_top_pins.csv         unchanged, equal to release 1.0's
+                                      (the make rules compare them)
+jec_tile.*                            release 1.2's
+jec_top_func.sdc, jec_top_shift.sdc   unchanged
+jec_top.gds, jec_top.v, jec_top_pwr.v new: the ECO's cells in the top
+jec_top_*.spef                        new: the touched nets and their
+                                      neighbours routed again
+jec_top_*.lib                         new
+ports_*.rpt                           new: the fabric ports' slacks moved
+                                      (below), the others not at all
+===================================== ====================================
+
+The fabric ports' worst slacks in the views' port reports, release 1.3 and
+then 1.4 (make release-1-4-top-views, run r36):
+
+================================= ================= ================= =================
+Group                             SS (ps)           TT (ps)           FF (ps)
+================================= ================= ================= =================
+Fabric inputs, setup              +205.4, +187.3    +490.5, +488.0    +651.1, +649.6
+Fabric inputs, hold               +16.3, +26.7      +20.7, +21.4      +15.6, +17.0
+Fabric outputs, setup             +695.8, +715.9    +838.3, +849.8    +915.2, +922.5
+Fabric outputs, hold              +162.9, +137.7    +82.0, +81.3      +50.2, +49.8
+================================= ================= ================= =================
+
+The worst setup path into the slave is the same as in release 1.3
+(ahb_hready to data_tree_write, through the refusal logic), 18.1 ps slower
+at SS.
 
 Release 1.3
 -----------
@@ -26,15 +72,13 @@ Release 1.3
 Release 1.3 changes how the block takes an ensemble switch and how a reset
 of one domain meets a commit, as the Ruapehu-JEC interface note gives them
 (sections Ensemble switch and Reset of one domain alone). The software sees
-three differences. STATUS.SWAP_PENDING reads 1 until the core has taken the
+two differences. STATUS.SWAP_PENDING reads 1 until the core has taken the
 last CTRL write's value, so a host that waits for it to clear may wait a
-few cycles longer. After a fabric reset CTRL.ACTIVE holds the ensemble of
-the last switch sent to the core, and a commit whose request was up is
-still written. After a reset of both domains, the host waits for
-SWAP_PENDING to read 0 before it loads the tree window. Ports, pins,
-outline, blockages, supply pins, both abstracts and the tile are release
-1.2's. ``make release-top-views`` writes the 1.3 views into
-build/release_1_3/jec_top/views:
+few cycles longer. After a fabric reset alone CTRL.ACTIVE holds the ensemble
+of the last switch sent to the core, and a commit whose request was up is
+still written. Ports, pins, outline, blockages, supply pins, both abstracts
+and the tile are release 1.2's. ``make release-top-views`` writes the 1.3
+views into build/release_1_3/jec_top/views:
 
 ===================================== ====================================
 Views                                 Release 1.3
@@ -348,9 +392,9 @@ At power-up the sequence is:
    which within the clock range also covers the 4 clk cycles of rst_n).
    CTRL.ACTIVE clears to 0 and the core takes ensemble 0.
 3. Release each reset on an edge of its own clock, in either order.
-4. Wait until STATUS.SWAP_PENDING reads 0, which shows that the core has
-   taken ensemble 0, and then load an ensemble and switch to it (see
-   Ensemble load and switch) before relying on any result. The SRAMs are not cleared by a reset, and after
+4. Load an ensemble and switch to it (see Ensemble load and switch) before
+   relying on any result. The load may start with the first transfer after
+   both resets are released. The SRAMs are not cleared by a reset, and after
    power-up only ensemble 1 can be written, so the first switch is always to
    ensemble 1.
 
@@ -363,12 +407,15 @@ section Reset of one domain alone, gives the full rules, and in short:
   goes on serving. STATUS.CORE_RESET reads 1, commits stay pending until the
   core is out of reset and idle, and a write that had begun is completed.
 * A fabric reset (hresetn low) clears ERROR, the staging buffers and any
-  commit not yet handed to the core, and a commit or switch already handed
-  completes. CTRL.ACTIVE loads the ensemble of the last switch sent to the
-  core, so the core is never switched to an ensemble that may not be loaded,
-  and the host reads CTRL after the reset to learn which one it is. The core
-  goes on calibrating. A fabric reset while CORE_RESET reads 1 is a reset of
-  both domains and returns the core to ensemble 0.
+  commit not yet handed to the core, and after a fabric reset alone a commit
+  or switch already handed completes. CTRL.ACTIVE loads the ensemble of the
+  last switch sent to the core, so the core is never switched to an
+  ensemble that may not be loaded, and the host reads CTRL after the reset
+  to learn which one it is. The core goes on calibrating.
+* A fabric reset while CORE_RESET reads 1 is a reset of both domains and
+  returns the core to ensemble 0. If the two resets overlapped by less than
+  8 hclk cycles, the host waits for STATUS.SWAP_PENDING to read 0 before it
+  loads the tree window.
 
 Port timing
 -----------

@@ -28,10 +28,11 @@ integration notes, section Clocks).
 Both resets are sampled as ordinary synchronous inputs on their own clock.
 rst_n must stay low for at least 4 clk cycles and hresetn for at least 1 hclk
 cycle. At power-up both must be low together for at least 8 hclk cycles, so
-that CTRL.ACTIVE clears to 0 and the core takes it. A transfer presented in the first cycle after a reset is released is
-accepted. While a reset is low, the ports of its domain accept nothing: cand_*
-is ignored while rst_n is low, and AHB transfers are ignored while hresetn is
-low (HREADYOUT stays high and HRESP low).
+that CTRL.ACTIVE clears to 0 and the core takes it. A transfer presented in
+the first cycle after a reset is released is accepted. While a reset is low,
+the ports of its domain accept nothing: cand_* is ignored while rst_n is low,
+and AHB transfers are ignored while hresetn is low (HREADYOUT stays high and
+HRESP low).
 
 Candidate input
 ---------------
@@ -178,9 +179,9 @@ ERROR        3    REFUSED_WRITE       a write got an ERROR response
 ============ ==== =================== ==========================================
 
 BUSY and CORE_RESET are synchronized from the core and lag it by up to four
-hclk cycles, and IN_USE lags the core's switch by as much. The core-side ERROR flags reach the register within eight hclk
-cycles of their event. Writing 1 to an ERROR bit clears it, and an event in the
-same cycle wins.
+hclk cycles, and IN_USE lags the core's switch by as much. The core-side ERROR
+flags reach the register within eight hclk cycles of their event. Writing 1 to
+an ERROR bit clears it, and an event in the same cycle wins.
 
 Ensemble load
 -------------
@@ -208,9 +209,13 @@ Bits 496 to 511 are stored and never read.
   buffer 0, or to buffer 1 while a commit of buffer 0 that the core took before
   the reset is still pending. A tree-window write that finds the next buffer
   still pending (both buffers full) gets ERROR and is dropped. While the core
-  is idle, a host writing lanes back to back is not refused, unless a
-  synchronizer of the handshake resolves a change one cycle late, which can
-  refuse the first lane of a word.
+  is idle, a host writing lanes back to back is not refused, from the first
+  transfer after any reset. There are two exceptions, each of which can
+  refuse the first lane of a word. A synchronizer of the handshake may
+  resolve a change one cycle late. After a reset of both domains in which
+  rst_n and hresetn were low together for less than 8 hclk cycles, commits
+  may wait for a switch to ensemble 0 (see Reset of one domain alone), so the
+  host waits for SWAP_PENDING to read 0 before it writes the tree window.
 * A commit is pending from its lane-7 write until the core has written the word
   and the handshake has returned to rest. The core writes only in idle cycles,
   in commit order, and a commit sealed after a change of ACTIVE only once the
@@ -266,7 +271,10 @@ ACTIVE change, then lane-7 writes            the commits wait until the core has
                                              taken the new ensemble
 ACTIVE change while a switch is outstanding  the switch completes, then the new
                                              value is sent
-fabric reset with a request up               the switch or commit completes
+fabric reset alone with a request up         the switch or commit completes
+reset of both domains with a request up      a commit may or may not be
+                                             written, the core ends on
+                                             ensemble 0
 core reset with a request up                 taken once the core is out of reset
                                              and idle, or completed if its write
                                              had begun
@@ -319,22 +327,30 @@ A fabric reset (hresetn low, rst_n high):
   core to an ensemble that may not have been loaded, and every candidate
   after it uses a whole ensemble.
 * is taken as a reset of both domains if CORE_RESET reads 1 at any of its
-  edges (CORE_RESET lags rst_n by up to four hclk cycles). The handshake, ACTIVE
-  and IN_USE then clear, no request rises in the first five hclk cycles after
-  the release, and the core is then switched to ensemble 0 once it is out of
-  reset and idle. SWAP_PENDING reads 1 until then, and commits wait for that
-  switch, so a host that writes the tree window earlier may be refused.
-* clears ERROR and the staging-buffer state. A switch or commit whose request
-  is up completes, and SWAP_PENDING or COMMIT_PENDING reads 1 until it has.
-  That is the oldest pending commit, unless a switch is outstanding, and the
-  other pending commit is dropped. The buffer of a commit that completes is
-  not written again before its release. Tree writes are accepted from the
-  first transfer after the reset. After a reset of both domains, within the
-  clock range of the integration notes, the core has finished any write from
-  the staging buffers by then, so no word is written torn.
+  edges (CORE_RESET lags rst_n by up to four hclk cycles), as given below.
+* clears ERROR and the staging-buffer state. After a fabric reset alone, a
+  switch or commit whose request is up completes, and SWAP_PENDING or
+  COMMIT_PENDING reads 1 until it has. That is the oldest pending commit,
+  unless a switch is outstanding, and the other pending commit is dropped.
+  The buffer of a commit that completes is not written again before its
+  release. Tree writes are accepted from the first transfer after the reset.
+  After a reset of both domains, within the clock range of the integration
+  notes, the core has finished any write from the staging buffers by then,
+  so no word is written torn.
 * leaves the core working. Candidates are calibrated as before.
 * A core event while hresetn is low, or in the eight hclk cycles before, may
   or may not show in ERROR after the release.
+
+A reset of both domains (hresetn low while CORE_RESET reads 1):
+
+* clears the handshake, ACTIVE and IN_USE, and no request rises in the first
+  five hclk cycles after hresetn's release. A commit whose request was up
+  may or may not be written, and COMMIT_PENDING reads 0 after the reset.
+* leaves the core on ensemble 0, taken in its own reset, if rst_n and
+  hresetn were low together for at least 8 hclk cycles during the fabric
+  reset. SWAP_PENDING then reads 0 after the release, as at power-up.
+* after a shorter overlap may switch the core to ensemble 0 once it is out
+  of reset and idle, and SWAP_PENDING then reads 1 until it has.
 
 Scan
 ----

@@ -310,23 +310,34 @@ channel is at rest. Commits wait while a switch is needed, so every commit
 sealed after a CTRL write goes after that write's switch, into what is then
 the standby ensemble. IN_USE is the ensemble of the last switch that the core
 acknowledged, so it never shows an ensemble that the core has not taken.
-The exception is a reset of both domains, after which it reads 0 until the
-core has taken ensemble 0. SWAP_PENDING reads 1 while a switch is needed or its request is
-up.
+The exception is a short reset of both domains, after which it reads 0 until
+the core has taken ensemble 0. SWAP_PENDING reads 1 while a switch is needed
+or its request is up.
 
 A fabric reset alone raises no new request, but lets one that the core may
 already be serving run to rest. The buffer of a commit in it stays pending,
 and lane writes go to the other buffer. CTRL.ACTIVE loads the ensemble of the
 last switch sent, which the core uses or is about to use. A fabric reset
 while the synchronized CORE_RESET reads 1 is a reset of both domains. It
-clears the channel, ACTIVE and IN_USE, and marks a switch to ensemble 0 as
-needed, which the core takes once it is out of reset and idle. CORE_RESET
-lags rst_n, so a core that has just left its reset may still take the
-cleared request and raise an acknowledge, which reaches the fabric up to 3 clk
-and 3 hclk edges later. No request rises for five hclk edges after such a
-reset, so that acknowledge is seen and falls before the switch to 0 is
-raised, and cannot complete it. Both sides then agree on ensemble 0 even
-where the two resets overlapped by less than the synchronizers' lag.
+clears the channel, ACTIVE and IN_USE. CORE_RESET lags rst_n, so a core that
+has just left its reset may still take the cleared request and raise an
+acknowledge, which reaches the fabric up to 3 clk and 3 hclk edges later. No
+request rises for five hclk edges after such a reset, so that acknowledge is
+seen and falls before the next request, and cannot complete it.
+
+A reset of both domains at five hclk edges in a row needs nothing more. The
+core was then in its own reset, loading the synchronized ensemble of the last
+switch, after the cleared ensemble and request had passed their synchronizers
+(see Clock range), so it holds ensemble 0 and no request, as the fabric does.
+A five-bit history of the reset, shifted at every hclk edge, gives both the
+five-edge wait and this test. A flag keeps the result until hresetn rises,
+because a later short reset of both domains within the same fabric reset (a
+second rst_n pulse) cannot change the core's ensemble either. The core loads
+the cleared ensemble again, and no request can reach it while hresetn is low.
+After a shorter reset of both domains the slave marks a switch to ensemble 0
+as needed, which the core takes once it is out of reset and idle, and
+commits wait for it. Both sides then agree on ensemble 0 even where the two
+resets overlapped by less than the synchronizers' lag.
 
 The slave keeps an accepted-lane mask and the word address ({macro, tree})
 of the buffer being filled. An accepted lane of the same word sets its bit,
@@ -382,6 +393,22 @@ clocks), the interface note's figures hold:
 * At power-up the core loads ensemble 0 within 4 hclk + 5 clk cycles of the
   start of the reset, 6.5 hclk cycles at a ratio of 0.5, and 8 hclk cycles also
   cover the 4 clk cycles that rst_n needs.
+* A reset of both domains needs no switch once CORE_RESET has read 1 at five
+  hclk edges in a row, e\ :sub:`1` to e\ :sub:`5`. The synchronizer's first
+  stage took that value from the flag at e\ :sub:`3`, which the staged reset
+  set at a clk edge no earlier than e\ :sub:`3` - T\ :sub:`clk`, where the
+  core was in reset and loaded the synchronized ensemble. That edge lies
+  2 T\ :sub:`hclk` - T\ :sub:`clk` > 3 T\ :sub:`clk` after e\ :sub:`1`, so
+  it is the third clk edge after e\ :sub:`1` or a later one. The ensemble and
+  request cleared at e\ :sub:`1` pass their synchronizers by the third clk
+  edge, and by the fourth if the first sample resolves late, in which case
+  that sample lies just after e\ :sub:`1` and the fourth edge also lies
+  beyond 3 T\ :sub:`clk`. The core therefore loads ensemble 0 and sees no
+  request, with no edge to spare as the ratio nears 0.5 (1.2 ns to spare at
+  the rated clocks). The staged reset and its flag take 2 T\ :sub:`clk` <
+  T\ :sub:`hclk`, and the synchronizer two edges, one more if late, so
+  CORE_RESET reads 1 from the fourth hclk edge of an overlap at the latest,
+  and the 8 hclk cycles of power-up give at least five such edges.
 
 Both resets are synchronous in every flop that has one, and each is released
 on its own clock's edge. Control flops (valids, counters, state, registers
@@ -862,6 +889,34 @@ routed again, and repair on extracted wires runs only where a slack got worse
 than at the start and below zero, which it did not. The sign-off
 configuration bounds the cells added, removed, moved and resized and the
 nets routed again from these counts.
+
+Release 1.4 ECO
+---------------
+
+Release 1.4 changes only the slave, as section Ensemble load and control
+describes, and only the top's layout. Release 1.3's script runs again, on
+release 1.3's routed top, whose DEF must have run r35's checksum. The old
+netlist for the comparison is the one that release 1.3's ECO wrote, so every
+name that a cone reads is the routed top's. The new cells and nets take the
+prefix eco_1_4, since release 1.3's own are named eco_cell_* and eco_net_*,
+and the cone script fails if a new name is taken.
+
+The cones of the request, the switch flag, the switch's ensemble,
+switch_check and the payload's clock gate (5 roots) and of the six new
+registers hold 52 cells, 24 of them inverters. The five history flops and
+the flag are new flops beside the CTRL register, and the three flops of the
+quiet counter and 19 dead cells go. The free spare flops nearest the CTRL
+register are 39.5 to 57.2 um away, beyond the 30 um reach, which keeps each
+new flop on a short stub of its clock leaf. Spare gates of three cone cells'
+types (NAND2, NOR2, OAI22), and the groups' INVx2, lie 6 to 17 um from the
+new cells, one of each type in the nearest group. We leave them for a
+metal-only change, because this ECO places new cells anyway and taking four
+spares would leave the slave's neighbourhood without them. Placement needs
+no repair buffer, 98 nets are routed again, and no repair is needed on the
+extracted wires. The sign-off configuration bounds the cells added (52 cone
+cells, 6 flops and up to 10 buffers), removed (the dead cells, the 3 flops
+and 3 more) and the nets routed again (the touched nets with 0.72 neighbours
+each, as release 1.3 measured, and about 15% more).
 
 Power
 -----
