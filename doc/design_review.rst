@@ -370,3 +370,62 @@ The review's other cases held:
   full.
 * The commit round trip at all 941 phases of the rated periods took six or
   seven hclk cycles, never eight.
+
+Release 1.4 changes what a reset of both domains leaves in the slave (the
+RTL patch, the plan's sections Ensemble load and control, Clock range and
+Release 1.4 ECO, the interface note and the integration notes). The change
+was reviewed against the requirements, the failing input and the changed
+documents. The reviewer ran the project's bench and a bench of its own
+around the top, with a synchronizer model that resolves a change near the
+sampling edge a cycle late at random, and random resets of both domains
+(either reset first, 1 to 12 hclk cycles of hresetn, 4 to 30 clk cycles of
+rst_n, a quarter with a second rst_n pulse, a switch or commit in flight),
+checking after each that the core's ensemble equals IN_USE and ACTIVE with
+SWAP_PENDING at 0.
+
+======== ======== ========================================== ============================================ ===================================
+Finding  Severity Failing case                               Fix                                          Covered by
+======== ======== ========================================== ============================================ ===================================
+RE-1     medium   hresetn low 20 hclk cycles, rst_n low 22   a flag keeps the result of a long reset of   bench ``load_switch
+                  clk cycles, high 8, low 4 again before     both domains until hresetn rises             +power_up_load`` (points 13 and 14
+                  hresetn's release: the second short                                                     fail on the first 1.4 RTL); the
+                  stretch of CORE_RESET set switch_check,                                                 review's case, run again
+                  and a back-to-back load was refused from
+                  the third word after an overlap of 10.5
+                  hclk cycles. Both sides stayed on ensemble
+                  0
+RE-2     low      the plan and the RTL comment took the      the flag's sample is at the third edge, so   document only; the review's bench
+                  flag's sample one hclk edge too late, so   the core's reset edge lies 2 hclk less 1 clk found no reset edge closer than 2.8
+                  the margin was overstated (3 hclk less 1   after the first, more than 3 clk, which      clk cycles to the first edge
+                  clk after the first edge)                  still covers the synchronizers with no edge
+                                                             to spare as the ratio nears 0.5
+RE-3     low      the plan said CORE_RESET reads 1 from the  the fourth edge and at least five edges,     document only
+                  third edge of an overlap and that 8 hclk   which is the number needed
+                  cycles give six edges
+RE-4     low      the integration notes' release 1.3 text no a Release 1.4 section gives what release 1.3 document only
+                  longer said that release 1.3 waited for    did and what 1.4 changes, and Resets gives
+                  SWAP_PENDING after every reset of both     the wait after a short overlap
+                  domains
+RE-5     low      power-up step 4 let the load start after   after both resets are released, since        document only
+                  hresetn's release, which refuses the third commits wait while the core is in reset
+                  word while rst_n is still low
+RE-6     low      the rules of a reset of both domains sat   a list of its own, and a row under Where     document only
+                  under the fabric reset's heading, and      requests meet
+                  Where requests meet had no row for it
+======== ======== ========================================== ============================================ ===================================
+
+The review's other points:
+
+* The release notes' and design review's SW-2 text (a value caught
+  mid-change is overwritten by the switch to 0 that follows) still holds.
+  A reset of both domains inside CORE_RESET's lag lasts fewer than five
+  hclk edges, so it is a short one and the switch to 0 follows.
+* reset_history and the flag have no reset. A legal power-up fills the
+  history within five edges, and the review's four-state run showed no
+  unknown after the release. A power-up shorter than the rules' minimum can
+  leave switch_check unknown in simulation, where release 1.3 set it to 1.
+* No project test drives the corner of the clock range where the argument
+  has no edge to spare (a clk period near half the hclk period with late
+  synchronizers). The review's random runs covered clk periods of 0.9 to
+  1.249 ns against 2.5 ns, 6,000 resets with no disagreement, and again
+  1,500 on the final RTL.
