@@ -133,3 +133,23 @@ jec_top_1_3,setup_slack_ns,0.062466
 jec_top_1_3,synth_cells,18808
 jec_top_1_3,timed_endpoints,61510
 jec_top_1_3,wire_length_um,1.1921e+06
+jec_top_1_4,bench_crossing_cycles,26.48
+jec_top_1_4,bench_latency_cycles,35
+jec_top_1_4,bench_latency_spread_cycles,0
+jec_top_1_4,bench_power_from_ns,2121.95
+jec_top_1_4,bench_power_to_ns,2620.68
+jec_top_1_4,bench_results_per_crossing,16
+jec_top_1_4,candidates_per_cycle,0.60423
+jec_top_1_4,cell_area_um2,6174.92
+jec_top_1_4,core_area_um2,88273.2
+jec_top_1_4,die_area_um2,89593.5
+jec_top_1_4,excepted_endpoints,2156
+jec_top_1_4,exceptions,10
+jec_top_1_4,hold_slack_ns,0.006209
+jec_top_1_4,max_delays_ns,0.941
+jec_top_1_4,period_ns,0.941
+jec_top_1_4,power_mw,106.811
+jec_top_1_4,setup_slack_ns,0.062469
+jec_top_1_4,synth_cells,18811
+jec_top_1_4,timed_endpoints,61522
+jec_top_1_4,wire_length_um,1.19203e+06
