@@ -70,6 +70,6 @@ r34 top   1.3 ECO, cones unbuffered  -907.0      n/a    +5.1 (FF)     0        0
 r34 top   1.3 ECO, whole sign-off    +62.5 (so)  0      +6.2 (FF, so) 0        0      6,172 um2, 50.0%  3761cc1
 r35 tile  release 1.3 sign-off       +25.7 (so)  0      +7.0 (FF, so) 0        0      1,460 um2, 74.3%  eeda64f
 r35 top   release 1.3 sign-off       +62.5 (so)  0      +6.2 (FF, so) 0        0      6,172 um2, 50.0%  eeda64f
-r36 tile  1.2 tile, whole sign-off    +25.7 (so)  0      +7.0 (FF, so) 0        0      1,460 um2, 74.3%  58c9afd
+r36 tile  1.2 tile, whole sign-off   +25.7 (so)  0      +7.0 (FF, so) 0        0      1,460 um2, 74.3%  58c9afd
 r36 top   1.4 ECO, whole sign-off    +62.5 (so)  0      +6.2 (FF, so) 0        0      6,175 um2, 50.0%  58c9afd
 === ===== ========================== =========== ====== ============= ======== ====== ================= =======
