@@ -1,14 +1,188 @@
 Ruapehu-JEC releases
 ====================
 
-Four releases have been made. Release 1.3 repairs the top's ensemble
-switch and commit channel by an ECO on release 1.2's routed top, and keeps
-release 1.2's tile. Release 1.2 adds spare cells to release 1.1's routed
-databases at both levels and changes nothing else. Release 1.1 changes one
-rule of the tile's function by an ECO on release 1.0's routed tile, and
-leaves the top's layout as it is. Releases 1.0 to 1.2 stay buildable from
-their own commits, and from any later one with ``make signoff-1.0``,
-``make signoff-1.1`` and ``make signoff-1.2``.
+Five releases have been made. Release 1.4 lets a host load an ensemble
+from the first transfer after a power-up again, by a second ECO on the top,
+and keeps release 1.2's tile. Release 1.3 repairs the top's ensemble switch
+and commit channel by an ECO on release 1.2's routed top. Release 1.2 adds
+spare cells to release 1.1's routed databases at both levels and changes
+nothing else. Release 1.1 changes one rule of the tile's function by an ECO
+on release 1.0's routed tile, and leaves the top's layout as it is.
+Releases 1.0 to 1.3 stay buildable from their own commits, and from any
+later one with ``make signoff-1.0`` to ``make signoff-1.3``.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit b525587. Its ports, pins, outline, abstracts and tile
+are release 1.3's. It changes the top's slave, as a patch
+(eco/release_1_4/rtl.patch) that make applies to a copy of release 1.3's
+patched sources, and makes the change by an ECO on release 1.3's routed top.
+
+The change
+~~~~~~~~~~
+
+Release 1.3 refused a back-to-back load of the standby ensemble from its
+third word after every power-up. Every reset of both domains marked a switch
+to ensemble 0 as needed, commits waited for it, and it rose only five hclk
+cycles after the release. The interface note promises that a host writing
+lanes back to back while the core is idle is not refused, and release 1.2
+kept that promise after power-up.
+
+In release 1.4 the slave keeps a five-edge history of the reset of both
+domains in place of the quiet counter. It still holds every request for five
+hclk edges after the reset. A reset of both domains at five edges in a row
+shows that the core took ensemble 0 in its own reset (the plan, sections
+Ensemble load and control and Clock range), so no switch is needed, and a
+flag keeps that result until hresetn rises, so that a second rst_n pulse in
+the same fabric reset does not undo it. An overlap of 8 hclk cycles, the
+power-up minimum, gives at least five such edges. A shorter reset of both
+domains sends a switch to ensemble 0 as in release 1.3, and the host waits
+for SWAP_PENDING there, which the interface note states with the
+staging-buffer rules. The interface note also gives a reset of both domains
+its own list of rules, and says what happens to a commit whose request is
+up: after a fabric reset alone it completes, and after a reset of both
+domains it may or may not be written and COMMIT_PENDING reads 0.
+
+The bench patch (eco/release_1_4/bench.patch) adds the power-up load,
+chained into the run ``+test=load_switch +power_up_load``: fifteen
+power-ups, each followed by 384 back-to-back writes of ensemble 1 from the
+first transfer after hresetn's release, with every response checked,
+REFUSED_WRITE and SWAP_PENDING read, a switch to ensemble 1 and 32
+candidates whose results must come from the loaded trees. Twelve points
+release rst_n 1 to 4 clk cycles before hresetn at three phases, and three
+pulse rst_n again inside the fabric reset. ``make release-1-4-load-on-1-3``
+must find the refusals on release 1.3's RTL, and two of the pulsed points
+fail on the first 1.4 RTL (design review, RE-1).
+
+The ECO
+~~~~~~~
+
+Release 1.3's ECO script runs again, on release 1.3's routed top, whose DEF
+must have run r35's checksum (eco/release_1_3.sha256). The plan, section
+Release 1.4 ECO, describes it. The cones of five changed registers and six
+new ones hold 52 cells, the six new flops sit beside the CTRL register (no
+free spare flop lies within 30 um), the three quiet flops and 19 dead cells
+go, no buffer is needed, 98 nets are routed again and no repair is needed
+on the extracted wires. The new cells and nets are named eco_1_4_*, since
+release 1.3's hold the plain names. The spare gates near the slave are kept
+for a metal-only change.
+
+The [frozen] report
+~~~~~~~~~~~~~~~~~~~
+
+The 1.4 top is compared with release 1.3's DEF. Ports, pins, pin order and
+outline are kept, and the goals bound what changed:
+
+::
+
+  PASS  frozen       4 of 4 items passed
+  goals   cells_added 58 (at most 68), cells_removed 22 (at most 25),
+          cells_moved 0 (at most 0), cells_resized 0 (at most 0),
+          nets_rerouted 134 (at most 195)
+
+The cells added are the 52 cone cells and the 6 new flops, and the cells
+removed the 19 dead cells and the 3 quiet flops. The nets routed again are
+the 98 touched nets and 36 neighbours that the router took up.
+
+Figures
+~~~~~~~
+
+=================================== ===================== =====================
+Figure                              Release 1.3 (r35)     Release 1.4 (r37)
+=================================== ===================== =====================
+Tile (release 1.2's in both)        +25.7 ps setup,       +25.7 ps setup,
+                                    +7.03 ps hold at FF   +7.03 ps hold at FF
+Top setup at SS (so)                +62.5 ps              +62.5 ps
+Top hold at FF (so)                 +6.2 ps               +6.2 ps
+Top clock slew at TT (so)           59.2 ps               59.2 ps
+Top port skew (so)                  39.4 ps               39.4 ps
+Static drop VDD, VSS (so)           1.35%, 1.19%          1.35%, 1.19%
+Top cell area (so)                  6,172 um2             6,175 um2
+Fabric input setup at SS (views)    +205.4 ps             +187.3 ps
+Flat setup at SS                    +12.9 ps              +12.9 ps
+Flat hold at SS, at FF              +18.1 ps, +6.4 ps     +18.1 ps, +7.6 ps
+Power at TT, full load              91.90 mW              91.90 mW
+Quarter load                        31.68 mW, 34.47%      31.68 mW, 34.48%
+Idle                                1.73 mW, 1.88%        1.73 mW, 1.88%
+With the SRAMs (an estimate)        39.07%, 7.79%         39.07%, 7.79%
+Scan chain 23 (fabric flops)        601                   604
+=================================== ===================== =====================
+
+Verdicts
+~~~~~~~~
+
+One ``make signoff`` from a clean checkout of the release commit b525587,
+into an empty build folder beside a copy of the specification's locked
+limits, built releases 1.0 to 1.3, found their DEFs equal to the recorded
+checksums, ran the top's ECO, the sign-off command on jec_tile_1_2 and then
+jec_top_1_4, flat timing, the 1.2 tile's proof, the own checks, the SRAM
+write watch and the power-up load on release 1.3's RTL, where it must fail,
+and ended with ``failed: none`` (run r37, 112 minutes, with CI and the
+``--release`` runs beside it for part of the time). The 1.4 top's DEF is
+run r36's byte for byte. The sign-off command was then run with
+``--release`` on that build for each level:
+
+============ ============= ======================================================
+Level        Verdict       Figures (so)
+============ ============= ======================================================
+jec_tile_1_2 SIGNOFF PASS  setup +25.7 ps at SS, hold +7.03 ps at FF, static
+                           drop 0.42%, 2.78 mW at TT, 30 checks passed
+jec_top_1_4  SIGNOFF PASS  setup +62.5 ps at SS, hold +6.2 ps at FF, clock slew
+                           59.2 ps at TT, static drop 1.35% (VDD) and 1.19%
+                           (VSS), routing, DRC and LVS clean, 32 checks passed
+============ ============= ======================================================
+
+The verdict lines:
+
+    SIGNOFF PASS jec_tile_1_2: 30 passed; not applicable: macros, antenna, levels, faults
+    SIGNOFF PASS jec_top_1_4: 32 passed; not applicable: antenna, faults
+
+Both configurations include the specification's locked limits, and lock,
+[frozen], goals and record passed in both. The top's level check found the
+tile's release run passing. The 1.4 top is shown equal to the 1.4 RTL: the
+sign-off command's equivalence check proves the routed netlist equal to the
+patched synthesis and its RTL check the synthesis equal to the patched
+RTL. At a release the extra benches do not count. The tile's release run
+left survivors 0, 8, 17, 30, 92, 93, 107 and 113, release 1.0's survivors
+under their own or other numbers (30 is decision_valid stuck at 1), each
+answered as in the table of release 1.0 (``make check-survivors``, ``make
+check-proofs``). The top's left 4 and 30, answered as in the table of
+release 1.1: 30 by ``make check-survivors`` (stage3_reset_inverted), 4 only
+by the extra bench jec_gate_reset_tb. The design's own bench caught 28 of
+the top's 30 mutants (93.3%) and 20 of 20 control mutants. signoff/pending
+is empty.
+
+Weaknesses of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The argument that a reset of both domains at five hclk edges in a row
+  leaves the core on ensemble 0 has no clk edge to spare as the clk period
+  nears half the hclk period (1.2 ns to spare at the rated clocks), and an
+  overlap of 8 hclk cycles gives five such edges at worst, exactly the
+  number needed. No project test drives that corner. The review's own bench,
+  with synchronizers that resolve late at random, found no disagreement in
+  7,500 resets at clk periods of 0.9 to 1.249 ns.
+* The bench's pulsed points catch the first 1.4 RTL only where the second
+  rst_n stretch falls at least about nine clk cycles before hresetn's
+  release, and the point closest to the review's case passes on both RTLs.
+  The bench cannot read STATUS while hresetn is low, so CORE_RESET's value at
+  hresetn's last edges is inferred. The chained run ends at 57.6 us of its
+  60 us watchdog, and the tree pool allows at most 16 power-up points.
+* reset_history and the flag have no reset. A power-up shorter than the
+  rules' minimum can leave switch_check unknown in simulation.
+* No spare flop lies within reach of the slave, so the six new registers
+  took new flops. The spare gates near the slave are left unused.
+* The fabric input setup slack at SS fell from +205.4 ps to +187.3 ps in
+  the views' port report, on the same path as in release 1.3.
+* ``make signoff-1.0`` to ``signoff-1.3`` were not run at the release
+  commit; the 1.4 build rebuilt their DEFs with their checksums and signed
+  off the 1.2 tile again.
+* The make fragment of release 1.4 repeats release 1.3's rules (views, flat
+  timing, checks, picture) with its own paths, as release 1.3's repeated
+  release 1.2's, because each release's fragment stays as it was built.
+* Release 1.3's weaknesses hold for 1.4 too, but for the figures above. The
+  survivor 4 proof stays undecided.
 
 Release 1.3
 -----------

@@ -72,4 +72,8 @@ r35 tile  release 1.3 sign-off       +25.7 (so)  0      +7.0 (FF, so) 0        0
 r35 top   release 1.3 sign-off       +62.5 (so)  0      +6.2 (FF, so) 0        0      6,172 um2, 50.0%  eeda64f
 r36 tile  1.2 tile, whole sign-off   +25.7 (so)  0      +7.0 (FF, so) 0        0      1,460 um2, 74.3%  58c9afd
 r36 top   1.4 ECO, whole sign-off    +62.5 (so)  0      +6.2 (FF, so) 0        0      6,175 um2, 50.0%  58c9afd
+r37 tile  release 1.4 sign-off       +25.7 (so)  0      +7.0 (FF, so) 0        0      1,460 um2, 74.3%  b525587
+r37 top   release 1.4 sign-off       +62.5 (so)  0      +6.2 (FF, so) 0        0      6,175 um2, 50.0%  b525587
+r38 tile  1.4 rebuild, new machine   +25.7 (so)  0      +7.0 (FF, so) 0        0      1,460 um2, 74.3%  f9ab55b
+r38 top   1.4 rebuild, new machine   +62.5 (so)  0      +6.2 (FF, so) 0        0      6,175 um2, 50.0%  f9ab55b
 === ===== ========================== =========== ====== ============= ======== ====== ================= =======
