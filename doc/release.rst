@@ -180,7 +180,9 @@ Weaknesses of release 1.4
   off the 1.2 tile again.
 * The make fragment of release 1.4 repeats release 1.3's rules (views, flat
   timing, checks, picture) with its own paths, as release 1.3's repeated
-  release 1.2's, because each release's fragment stays as it was built.
+  release 1.2's, because each release's fragment stays as it was built. Its
+  build script repeats the step lists of releases 1.2 and 1.3 for the same
+  reason.
 * Release 1.3's weaknesses hold for 1.4 too, but for the figures above. The
   survivor 4 proof stays undecided.
 

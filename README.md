@@ -142,7 +142,8 @@ Closed:
   a metal-only fix uses the spares, and the clock range that the crossings
   need.
 * CI (`make ci`, 21 steps) in a fresh clone with an empty home folder:
-  it has not run on the commits after b525587. On the release commit b525587, run beside the release build,
+  it passed all 21 steps on bac0af7 in 22 minutes, and later commits
+  change the README and release notes only. On the release commit b525587, run beside the release build,
   it failed one step, the documents' syntax (a row of the run table wider
   than its column), in 30 minutes 40 seconds (r37).
 
